@@ -1,0 +1,485 @@
+Kratie-CCU specification
+========================
+
+Kratie-CCU is the cluster-culling unit of one graphics cluster. The geometry
+front end sends it instance descriptors, each naming the root of a cluster
+hierarchy in the node staging buffer. Eight traversal tiles walk those
+hierarchies, test every node against up to four view frusta and, for the main
+camera (view 0), against a Hi-Z occlusion pyramid, and push the surviving leaf
+clusters into two survivor queues that drain to the mesh-shader launcher.
+Each tile starts one node test every eight cycles on its own phase, so the
+unit starts one node test per cycle.
+
+The unit is built in ASAP7 at 800 MHz (1.25 ns) as two levels: ``ccu_tile``,
+hardened once and placed eight times, and the top ``kratie_ccu``, which holds
+the ten SRAMs, the shared logic and the eight tile instances.
+
+This document is the contract for the RTL, the reference model
+(``model/ccu_model.py``) and both testbenches. The ports and registers are
+tabulated in the interface document (Kratie-CCU interface), and the
+integration notes cover clocks, views and floorplan for the chip team.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data formats
+------------
+
+All fields are little-endian bit ranges of the named word. Signed fields are
+two's complement.
+
+Descriptor (128 bits, ``gfe_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits [127:126] give the kind: ``2'b01`` is NODE_LOAD and ``2'b10`` is
+INSTANCE. The kinds ``2'b00`` and ``2'b11`` are dropped and set
+``ERROR.BAD_DESC``.
+
+========= ========================= =====================================
+bits      INSTANCE field            note
+========= ========================= =====================================
+[15:0]    ``tx``                    translation, signed
+[31:16]   ``ty``                    translation, signed
+[47:32]   ``tz``                    translation, signed
+[50:48]   ``scale``                 power-of-two scale exponent, 0 to 7
+[54:51]   ``view_mask``             views to test, bit v for view v
+[64:55]   ``root``                  root node index, 0 to 1023
+[80:65]   ``instance_id``           copied into every survivor
+[125:81]  zero                      ignored
+========= ========================= =====================================
+
+========= ========================= =====================================
+bits      NODE_LOAD field           note
+========= ========================= =====================================
+[39:0]    ``address``               L2 byte address, bits [4:0] ignored
+[49:40]   ``first``                 first record index, bit 40 ignored
+[57:50]   ``beats_minus_one``       256-bit beats to load, minus one
+[125:58]  zero                      ignored
+========= ========================= =====================================
+
+A NODE_LOAD copies ``2 * (beats_minus_one + 1)`` records from L2 into the
+staging buffer. Beat ``k`` holds records ``first + 2k`` (``rdata[127:0]``) and
+``first + 2k + 1`` (``rdata[255:128]``). The load's half is ``first[9]``, and
+the record index wraps inside that half, so a load never writes the other
+half.
+
+Node record (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~
+
+========= ================= ==================================================
+bits      field             note
+========= ================= ==================================================
+[15:0]    ``cx``            sphere centre, signed, object units
+[31:16]   ``cy``            signed
+[47:32]   ``cz``            signed
+[63:48]   ``radius``        unsigned
+[73:64]   ``first_child``   index of the first child record
+[76:74]   ``child_count``   0 for a leaf cluster; 5 to 7 are read as 4
+[79:77]   ``flags``         ignored
+[111:80]  ``cluster_id``    copied into the survivor
+[127:112] reserved          ignored
+========= ================= ==================================================
+
+The children of a node are the records ``first_child`` to
+``first_child + child_count - 1`` (indices taken modulo 1024).
+
+Survivor record (64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ================= ==================================================
+bits      field             note
+========= ================= ==================================================
+[31:0]    ``cluster_id``    from the node record
+[47:32]   ``instance_id``   from the INSTANCE descriptor
+[51:48]   ``view_mask``     views in which the cluster survived
+[54:52]   ``level``         depth of the node, root = 0
+[62:55]   zero
+[63]      ``valid``         1 in every record that the unit sends
+========= ================= ==================================================
+
+Hi-Z quad (64 bits)
+~~~~~~~~~~~~~~~~~~~
+
+A Hi-Z word is an aligned 2x2 quad of 16-bit max-depth texels: [15:0] is the
+texel at (even x, even y), [31:16] (odd x, even y), [47:32] (even x, odd y)
+and [63:48] (odd x, odd y). Larger values are farther away.
+
+Context (48 bits)
+~~~~~~~~~~~~~~~~~
+
+A context is a run of up to four siblings that share their parent's masks.
+
+========= ================= ==================================================
+bits      field             note
+========= ================= ==================================================
+[9:0]     ``node``          index of the run's next node
+[11:10]   ``left``          siblings after ``node`` (0 to 3)
+[13:12]   ``slot``          tile instance slot
+[17:14]   ``live``          views still alive
+[41:18]   ``inside``        plane-inside mask, bit 6v+p for plane p of view v
+[44:42]   ``depth``         level of ``node``, root = 0
+[47:45]   ``flags``         reserved, written as zero
+========= ================= ==================================================
+
+Node test
+---------
+
+Every arithmetic step below is exact in integers, so the RTL and the model
+agree bit for bit.
+
+World sphere
+~~~~~~~~~~~~
+
+For a node of an instance with translation ``t`` and scale ``s``::
+
+   W = (c << s) + t        (each axis, 24-bit signed)
+   R = radius << s         (23-bit unsigned)
+
+Frustum planes
+~~~~~~~~~~~~~~
+
+Each view ``v`` has six planes with a normal ``n`` (three signed 16-bit
+integers) and an offset ``d`` (signed 32-bit), and one norm bound ``nb_v``
+(unsigned 16-bit). Software chooses ``nb_v`` no smaller than the Euclidean
+norm of every plane normal of view ``v``, and, for view 0, of every
+projection row, so that one radius term per view is conservative::
+
+   dist = n.x * W.x + n.y * W.y + n.z * W.z + d    (43-bit signed)
+   rt_v = R * nb_v                                 (39-bit unsigned)
+
+A plane of a live view whose bit is clear in ``inside`` is tested. The view
+dies if ``dist < -rt_v`` for any tested plane. A tested plane with
+``dist >= rt_v`` sets its ``inside`` bit, and the children skip it. Planes of
+dead views are not tested, and their ``inside`` bits are left as they were.
+
+Screen rectangle and Hi-Z lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+View 0 has three projection rows, each a normal and an offset like a plane.
+They give ``u``, ``v`` and ``w``, computed as ``dist`` above, where ``u / w``
+and ``v / w`` are the pixel coordinates of a point at depth ``w``. With
+``rt = rt_0``::
+
+   zn = w - rt     zf = w + rt     (44-bit signed)
+
+The lookup is made only when view 0 is still live after its planes,
+``CTRL.HIZ_ENABLE`` is set and ``zn >= 1``. Otherwise view 0 is kept.
+
+For a positive ``z``, ``e`` is the position of its leading one and ``m`` the
+seven bits below it (``z`` shifted left first when ``e < 7``). Two 128-entry
+tables bound the reciprocal::
+
+   RCP_HI[m] = ceil(2^22 / (128 + m))      1/z <= RCP_HI[m] / 2^(e+15)
+   RCP_LO[m] = floor(2^22 / (129 + m))     1/z >  RCP_LO[m] / 2^(e+15)
+
+Each rectangle edge divides a numerator ``x`` by ``zn`` or ``zf``, picked so
+that the edge moves outward:
+
+=========== ================ =========================== ==========
+edge        numerator ``x``  ``x < 0``                   ``x >= 0``
+=========== ================ =========================== ==========
+``x0, y0``  ``u - rt``       ``RCP_HI`` of ``zn``, floor ``RCP_LO`` of ``zf``, floor
+``x1, y1``  ``u + rt``       ``RCP_LO`` of ``zf``, ceil  ``RCP_HI`` of ``zn``, ceil
+=========== ================ =========================== ==========
+
+(For ``x1`` and ``y1`` the column split is ``x <= 0`` against ``x > 0``; at
+``x = 0`` both give 0.) ``y0`` and ``y1`` use ``v`` in place of ``u``. With
+the chosen ``z``'s ``e`` and table value ``r``, and ``k = max(0, e - 13)``::
+
+   xs   = floor(x / 2^k)  for x0, y0        ceil(x / 2^k)  for x1, y1
+   xc   = clamp(xs, -2^27, 2^27 - 1)
+   edge = floor(xc * r / 2^(e + 15 - k))    (ceil for x1, y1)
+
+The clamp cannot move a result that lies on the screen, because
+``z / 2^k < 2^14``. Edges are then clamped to the screen, ``x`` to 0..3839
+and ``y`` to 0..2159.
+
+The pyramid has 64x64-pixel texels at level 0 and doubles per level. The
+lookup takes the lowest level ``L`` (0 to 6) at which the rectangle lies in
+one quad, that is ``x0 >> (7+L) == x1 >> (7+L)`` and likewise for ``y``.
+Level 6 always qualifies. The quad address is::
+
+   addr = BASE[L] + qy * QW[L] + qx      qx = x0 >> (7+L), qy = y0 >> (7+L)
+
+===== ===== ===== =====
+L     QW    QH    BASE
+===== ===== ===== =====
+0     30    17    0
+1     15    9     510
+2     8     5     645
+3     4     3     685
+4     2     2     697
+5     1     1     701
+6     1     1     702
+===== ===== ===== =====
+
+The 703 quads use addresses 0 to 702 of the 1,024 Hi-Z words. The texels
+covered are those whose column bit ``(x >> (6+L)) & 1`` lies between that of
+``x0`` and ``x1``, and likewise for rows. ``tmax`` is the largest covered
+texel. With ``dn = min(zn >> CTRL.DEPTH_SHIFT, 65535)``, view 0 dies if
+``dn > tmax``. This is conservative because each texel holds the farthest
+depth drawn in it.
+
+Decision
+~~~~~~~~
+
+With ``live'`` the live mask after the planes and the Hi-Z test:
+
+1. ``live' == 0``: the node is culled.
+2. ``child_count == 0``: a survivor is sent with ``view_mask = live'``.
+3. ``depth == 5``: the children are dropped, ``ERROR.CHILD_DROP`` is set and
+   the instance id is recorded.
+4. A child index outside the root's half (bit 9 differs, or the run wraps past
+   the end of the half): the children are dropped and the error is recorded
+   as in 3.
+5. Otherwise the children are written as one run with ``live'``, the new
+   ``inside`` mask and ``depth + 1``.
+
+Rule 3 bounds every walk, so a record that names its own ancestor as a child
+ends after six levels with the error set (design review R7).
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+Tile ``t`` starts a test only in cycles where ``phase == t``. ``phase`` is a
+three-bit count that every tile and the top clear in the same cycle, because
+the core reset reaches them through equal pipelines.
+
+========== ================================================================
+cycle      stage
+========== ================================================================
+0          pick, read port 0, ``nrq_`` flop
+1 to 5     node fetch, record in the ``nrs_`` flop at cycle 5
+6 to 13    plane lanes: six planes of each view in cycles 6 to 11, view 0's
+           projection rows in lanes 1 to 3 at cycle 12
+14 to 16   screen rectangle, level and quad address
+17         ``hrq_`` flop
+18 to 23   Hi-Z round trip, result flop at cycle 23
+24         decision, child run into write port 1, survivor into the
+           compaction buffer
+========== ================================================================
+
+Three tests are in flight in a busy tile. The result buffer (three entries)
+keeps each test's cluster id, first child, child count and the new masks from
+cycles 5 and 13 until cycle 24 (design review R3).
+
+Register file
+~~~~~~~~~~~~~
+
+``ccu_ctx_rf`` holds ``CTX_ENTRIES`` contexts (24 to 40, 32 as built) in
+standard-cell flops, with four read ports and two write ports. Each read port
+returns, in the cycle of its address, the value that a write port writes to
+the same entry in that cycle, with write port 1 taking precedence over write
+port 0. A read and its bypass reach the reading unit's input flops in the same
+cycle.
+
+=========== ==================================================================
+port        use
+=========== ==================================================================
+write 0     root contexts from ``ctx_``; the shortened run after an issue
+write 1     child runs at decisions
+read 0      issue
+read 1      live and inside masks for the plane lanes
+read 2      live mask for the Hi-Z request
+read 3      decision
+=========== ==================================================================
+
+An issue that takes the run's last sibling leaves the entry reserved for the
+test. Any other issue shortens the run in place and reserves a free entry.
+A decision writes the child run into the test's reserved entry, or frees it
+when nothing is written. Entries are thus consumed only at root admission and
+at an issue that reserves a new entry.
+
+Scheduling and admission
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pick takes the newest run first. Runs written in the current cycle take
+part, so a child run is often issued in the cycle of its decision through the
+bypass, and it is counted as a bypass hit.
+
+One walk of a six-level hierarchy, with three tests in flight and newest-first
+order inside the instance, holds at most ``G = 16`` entries: one level-1
+run, three runs at each of levels 2 to 5 (one from each parent in flight) and
+three reserved entries. A run at level ``k`` is created only by a decision at
+level ``k - 1``, and newest-first order issues no node of level ``k - 1``
+while a run at a deeper level waits, so no more than three runs share a
+level. The model measures this peak on full four-child trees and asserts it.
+
+Sharing the file between instances needs more than a count of free entries
+(second review, case 1). The tile therefore orders its instances by age:
+
+* The oldest instance has priority, and its growth is always covered:
+  ``free >= G - held(oldest)`` holds at every cycle, where ``held`` counts its
+  runs and reserved entries.
+* Another instance may take an entry (a root, or an issue that reserves one)
+  only while ``free - 1 >= G - held(oldest)``. An issue of a last sibling
+  takes no entry and is always allowed.
+* When the oldest instance finishes, ``free >= G`` holds, so the next oldest
+  is covered as well.
+
+Each instance offers only its newest run, which keeps the order inside an
+instance strictly newest-first and so keeps the bound ``G``. The pick takes
+the oldest instance's offer when it is issuable, and otherwise the newest
+issuable offer of the others. A run is not issuable while
+the compaction buffer has no room for its survivor (occupancy plus tests in
+flight must stay under four), which is how launcher back-pressure stops the
+tile without breaking the fixed pipeline.
+
+The tile reports ``sts_headroom = free - (G - held(oldest))`` (``free`` with
+no instance), saturated to 0..63, and asserts ``ctx_ready`` when an instance
+slot is free and the headroom is at least one, or at least ``G`` with no
+instance. With 24 entries a tile holds one instance covered for its worst
+case and up to three more at one entry each, so roots culled at the root still
+flow at the full rate.
+
+Instances
+~~~~~~~~~
+
+The tile has four instance slots. A slot is freed, and ``sts_done_valid``
+pulses with the root's half, once the instance has no run, no reserved entry
+and no test in flight.
+
+Survivors
+~~~~~~~~~
+
+Survivor records go through a four-entry compaction buffer to ``srv_``. The
+port runs on credits: the tile holds two credits after reset, spends one per
+record and gets one back per ``srv_credit`` pulse.
+
+Top
+---
+
+Descriptor queue and staging halves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feeder keeps, for each half, the number of instances dealt and not done,
+one pending NODE_LOAD register and a flag for a load in progress. The head of
+the descriptor queue is handled in order:
+
+* INSTANCE of half ``h``: waits while half ``h`` has a load pending or in
+  progress, then waits for a tile with ``ctx_ready``. It goes to the ready
+  tile with the largest headroom (the lowest tile number on a tie). A tile
+  that was dealt a root is not dealt another for eight cycles, which covers
+  its status round trip.
+* NODE_LOAD of half ``h``: waits while half ``h`` has a load pending or in
+  progress (second review, case 2). Otherwise, if half ``h`` has instances in
+  the tiles, it is parked in the pending register and the queue goes on.
+  Otherwise the load starts.
+* A pending load starts once its half has no instance left.
+
+The AXI master runs one load at a time, so a second ready load waits. Software
+double-buffers by alternating halves (design review R4). Nothing happens
+while ``CTRL.RUN`` is clear, but descriptors are still accepted into the
+queue while it has room.
+
+AXI reads
+~~~~~~~~~
+
+A load is split into INCR bursts (``arsize`` 5, ``arburst`` INCR) of up to 16
+beats that never cross a 4 KB boundary, with ``arid`` 0, so the data returns
+in order. Up to four bursts are outstanding. Each beat writes two staging
+banks. A beat with an error response is not written and sets
+``ERROR.AXI_RESP``. A beat waits, with ``axi_rready`` low, for a cycle in
+which neither of its banks is read by a tile.
+
+Hi-Z buffer
+~~~~~~~~~~~
+
+``dpu_addr`` selects bank ``addr[1:0]`` and word ``addr[9:2]``. A depth-unit
+write waits in a one-entry buffer, with ``dpu_ready`` low, until a cycle in
+which its bank is not read. A lookup reads either the old or the new quad when
+a write to the same word is waiting, so the depth unit is expected to finish
+the pyramid before the instances that use it. ``STATUS.DPU_BUSY`` shows a
+waiting write.
+
+Survivor queues and launcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tiles 0 to 3 (the north row) feed queue 0 and tiles 4 to 7 feed queue 1. Each
+queue is one single-ported 256x64 SRAM that is written and read in alternate
+cycles, which carries the 0.5 survivors per cycle that a row can make. A
+launcher beat carries a record of queue 0 in ``lch_data[63:0]`` and one of
+queue 1 in ``lch_data[127:64]``; a half with no record is all zero, so its
+valid bit is clear. The order of records is free.
+
+The launcher credit counter holds eight credits after power-on. It is spent
+only when a beat leaves with ``lch_valid`` and grows with each
+``lch_credit`` pulse. Queue reads are gated by ``credits - reads_in_flight``,
+where the in-flight count is cleared by the core reset, so a read that a
+reset cancels returns its credit (second review, case 3).
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) clocks everything but the APB slave's bus side, which runs
+on ``pclk`` (10 ns, asynchronous). In the ``shift`` mode both clocks run at
+10 ns with ``scan_en`` high.
+
+Each reset input goes through a two-flop synchronizer in its own domain and
+then acts synchronously. No flop has an asynchronous set or reset.
+
+=================== ============ ==================================================
+reset               min. length  effect
+=================== ============ ==================================================
+``rst_n`` alone     32 ``clk``   Clears the core. ``gfe_ready``, ``dpu_ready`` and
+                                 ``lch_valid`` are low and APB accesses to core
+                                 registers end with ``apb_pslverr`` until the core
+                                 leaves reset. A pending AR handshake completes,
+                                 ``axi_rready`` stays high and R beats are dropped
+                                 until every burst issued before the reset has
+                                 returned its last beat; the core leaves reset only
+                                 then. Launcher credits returned meanwhile are
+                                 counted.
+``presetn`` alone   4 ``pclk``   Clears the APB side. An access in progress is
+                                 abandoned; the core side finishes or drops its half
+                                 of the handshake and takes no register action twice.
+both together       32 ``clk``   Power-on: also clears the AR handshake, the
+                                 outstanding-burst count and the drain logic, and
+                                 sets the launcher credits to eight.
+=================== ============ ==================================================
+
+32 ``clk`` cycles are 40 ns, four ``pclk`` cycles, so a core reset is also
+seen on the APB side. The core reset reaches the tiles through a two-stage
+pipeline, equal for every tile.
+
+Clock gates are ``ICGx1`` behind ``ccu_clock_gate`` with the test enable on
+``scan_en``. Scan is full: the tile has four chains and the top has 36
+(``scan_in[4t+j]`` runs through chain ``j`` of tile ``t``, chains 32 to 34
+hold the top's core flops and chain 35 its ``pclk`` flops). Chains stay in
+one clock and hold at most 2,000 flops.
+
+APB registers
+-------------
+
+Accesses take at least three ``pclk`` cycles because each crosses to the core
+by a request and acknowledge handshake. Reads of core registers return a
+snapshot taken in the core. An address that no register decodes ends with
+``apb_pslverr``. The register map is given in the interface document.
+
+Plane and view registers can be written only while ``CTRL.RUN`` is clear and
+``STATUS.IDLE`` is set; a write at any other time ends with ``apb_pslverr``
+and changes nothing. They are write-only and read as zero.
+
+Performance counters count while ``PERF_CTRL.ENABLE`` is set, and
+``PERF_CTRL.CLEAR`` clears them all in one cycle.
+
+======================== ==========================================================
+counter                  counts
+======================== ==========================================================
+``PERF_CYCLES``          ``clk`` cycles
+``PERF_NODE_TESTS``      node tests started, all tiles
+``PERF_HIZ_RT_MAX``      largest Hi-Z round trip seen, ``hrq_`` flop to result flop
+``PERF_BYPASS_HITS``     register-file reads served by a same-cycle write
+``PERF_SURVIVORS``       survivor records written to the queues
+``PERF_INSTANCES``       instances finished
+======================== ==========================================================
+
+Sizes and margins
+-----------------
+
+The derivations of the tile's entry count, the floorplan and the timing
+budgets follow in the sections below as they are measured.
