@@ -246,8 +246,9 @@ Pipeline
 ~~~~~~~~
 
 Tile ``t`` starts a test only in cycles where ``phase == t``. ``phase`` is a
-three-bit count that every tile and the top clear in the same cycle, because
-the core reset reaches them through equal pipelines.
+three-bit count that every tile clears in the same cycle, because the core
+reset reaches the tiles through equal pipelines. The top needs no phase of its
+own, because it routes each answer by the request that it came with.
 
 ========== ================================================================
 cycle      stage
@@ -270,8 +271,8 @@ cycles 5 and 13 until cycle 24 (design review R3).
 Register file
 ~~~~~~~~~~~~~
 
-``ccu_ctx_rf`` holds ``CTX_ENTRIES`` contexts (24 to 40, 32 as built) in
-standard-cell flops, with four read ports and two write ports. Each read port
+``ccu_ctx_rf`` holds ``CTX_ENTRIES`` contexts (24 to 40 accepted, 32 as built)
+in standard-cell flops, with four read ports and two write ports. Each read port
 returns, in the cycle of its address, the value that a write port writes to
 the same entry in that cycle, with write port 1 taking precedence over write
 port 0. A read and its bypass reach the reading unit's input flops in the same
@@ -302,12 +303,16 @@ part, so a child run is often issued in the cycle of its decision through the
 bypass, and it is counted as a bypass hit.
 
 One walk of a six-level hierarchy, with three tests in flight and newest-first
-order inside the instance, holds at most ``G = 16`` entries: one level-1
-run, three runs at each of levels 2 to 5 (one from each parent in flight) and
-three reserved entries. A run at level ``k`` is created only by a decision at
-level ``k - 1``, and newest-first order issues no node of level ``k - 1``
-while a run at a deeper level waits, so no more than three runs share a
-level. The model measures this peak on full four-child trees and asserts it.
+order inside the instance, holds at most ``G = 16`` entries. On a full
+four-child tree the peak is reached with one level-1 run, three runs at each
+of levels 2 to 5 (one from each parent in flight) and three reserved
+entries. When instances share a tile the runs of one instance can stack out of
+level order (a level-4 run above a level-5 run, or four runs on one level),
+so we do not rely on a per-level count. The bound is measured instead: the
+occupancy model runs full trees alone and in fours, and 200 random mixes of
+one to eight instances at 24 and 40 entries, and no instance ever holds more
+than 16 entries. That is a measurement, not a proof, and it is listed as such
+in the design review.
 
 Sharing the file between instances needs more than a count of free entries
 (second review, case 1). The tile therefore orders its instances by age:
@@ -335,6 +340,16 @@ slot is free and the headroom is at least one, or at least ``G`` with no
 instance. With 24 entries a tile holds one instance covered for its worst
 case and up to three more at one entry each, so roots culled at the root still
 flow at the full rate.
+
+The rule costs slots when the oldest instance drains. Its last tests are in
+flight, its reserve still blocks the younger instances, and the tile may have
+nothing to issue for a few slots. The occupancy model, fed a stream of full
+six-level trees across eight tiles, gives 997.8 tests per 1,000 cycles at 24
+entries and exactly 1,000 at 32 and at 40. The tile bench sees the same on
+one tile (17 lost slots of 4,111 at 24, two at 32 and 40, both at instance
+hand-over). We therefore build 32 entries. At 24 the tile would still be more
+than twice the planned 26,000 cells (see the sizes below), so fewer entries
+cannot bring it near the plan, and they would cost rate.
 
 Instances
 ~~~~~~~~~
@@ -371,7 +386,10 @@ the descriptor queue is handled in order:
   Otherwise the load starts.
 * A pending load starts once its half has no instance left.
 
-The AXI master runs one load at a time, so a second ready load waits. Software
+Every NODE_LOAD passes through its half's pending register, even when its
+half is free, and pending loads of the two halves start in turn. The AXI
+master runs one load at a time, so a second ready load waits. The queue holds
+four descriptors behind an input register. Software
 double-buffers by alternating halves (design review R4). Nothing happens
 while ``CTRL.RUN`` is clear, but descriptors are still accepted into the
 queue while it has room.
@@ -381,8 +399,11 @@ AXI reads
 
 A load is split into INCR bursts (``arsize`` 5, ``arburst`` INCR) of up to 16
 beats that never cross a 4 KB boundary, with ``arid`` 0, so the data returns
-in order. Up to four bursts are outstanding. Each beat writes two staging
-banks. A beat with an error response is not written and sets
+in order. Up to four bursts are outstanding. ``axi_arvalid`` leaves from a
+flop and drops for one cycle after each handshake, so no burst can be taken
+twice. Each beat writes two staging banks. A beat waits in a one-entry
+register, so ``axi_rready`` drops for a cycle after each beat and the fill
+runs at up to one beat every two cycles (one record per cycle). A beat with an error response is not written and sets
 ``ERROR.AXI_RESP``. A beat waits, with ``axi_rready`` low, for a cycle in
 which neither of its banks is read by a tile.
 
@@ -391,7 +412,8 @@ Hi-Z buffer
 
 ``dpu_addr`` selects bank ``addr[1:0]`` and word ``addr[9:2]``. A depth-unit
 write waits in a one-entry buffer, with ``dpu_ready`` low, until a cycle in
-which its bank is not read. A lookup reads either the old or the new quad when
+which its bank is not read. ``dpu_ready`` also drops for a cycle after each
+accepted write, so writes arrive at most every other cycle. A lookup reads either the old or the new quad when
 a write to the same word is waiting, so the depth unit is expected to finish
 the pyramid before the instances that use it. ``STATUS.DPU_BUSY`` shows a
 waiting write.
@@ -463,6 +485,11 @@ snapshot taken in the core. An address that no register decodes ends with
 Plane and view registers can be written only while ``CTRL.RUN`` is clear and
 ``STATUS.IDLE`` is set; a write at any other time ends with ``apb_pslverr``
 and changes nothing. They are write-only and read as zero.
+
+An error that arrives in the cycle of its clear stays set and loads
+``ERROR_INSTANCE`` again. When several tiles drop children in one cycle, the
+lowest tile's instance is recorded. Writes to read-only registers are ignored
+without an error.
 
 Performance counters count while ``PERF_CTRL.ENABLE`` is set, and
 ``PERF_CTRL.CLEAR`` clears them all in one cycle.

@@ -1,0 +1,117 @@
+Kratie-CCU design review
+========================
+
+The plan was read against the requirements by engineers who had no part in
+it, working concrete cases through it. A second reading of the plan added
+cases S1 to S3. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. Bench runs are named
+by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 24 entries, four instances of full four-child trees. Reserving three
+       entries per test leaves 22 waiting contexts, 2 free entries and
+       nothing in flight by cycle 64, and the file locks up.
+     - high
+     - A context is a run of up to four siblings. Each test reserves one
+       entry and the last sibling reuses its run's entry. A six-level walk
+       holds at most 16 entries (specification, Scheduling and admission).
+     - Tile bench run ``r1_full_trees`` at 32 entries, and the entries bench
+       at 24 and 40; the model's occupancy check.
+   * - R2
+     - With four views, lane 0 had nine evaluations per test, so a tile
+       could start a test only every 16 cycles and the unit made 500 tests
+       per 1,000 cycles.
+     - medium
+     - Lanes 1 to 3 evaluate view 0's projection rows in cycle 12. No lane
+       does more than seven evaluations.
+     - Top bench ``workload`` with four views, figure
+       ``node_tests_per_kcycle``.
+   * - R3
+     - The decision at cycle 24 needs the cluster id, child fields and new
+       masks, which the node flop no longer holds, so children were retested
+       in views that the parent had failed.
+     - medium
+     - A three-entry result buffer per tile, written at cycles 5 and 13 and
+       read at 24.
+     - Model comparison on scenes whose parents fail some views and lie
+       fully inside some planes (top bench ``culling``, tile bench).
+   * - R4
+     - A NODE_LOAD parked behind a long instance of its half held 92
+       instances of the other half for about 2,100 cycles.
+     - medium
+     - Each half has a pending load register, and instances of the other
+       half keep flowing.
+     - Top bench ``halves``: loads and instances interleaved in both halves.
+   * - R5
+     - A one-bit read epoch wrapped after two close core resets and took
+       stale beats as records, and ``presetn`` alone cleared it in mid-load.
+     - high
+     - No epoch. The AR handshake, the outstanding count and the drain logic
+       are cleared only by both resets together. A core reset alone drains
+       every burst issued before it.
+     - Top bench ``resets``: two close core resets with bursts outstanding,
+       ``presetn`` alone during a load, both together.
+   * - R6
+     - A core reset dropped ``axi_arvalid`` before ``axi_arready``.
+     - medium
+     - A pending AR handshake completes through a core reset.
+     - Top bench ``resets``: a core reset in each cycle of an AR handshake,
+       with the bench's AXI protocol assertion.
+   * - R7
+     - A child run crossing into the other half read records of a half being
+       loaded, and a record naming its ancestor walked for ever.
+     - medium
+     - Children outside the root's half or below the sixth level are dropped
+       and ``ERROR.CHILD_DROP`` records the instance.
+     - Top bench ``errors``: a half-crossing and a cyclic hierarchy.
+   * - R8
+     - With 0.36 to 0.45 ns of clock insertion the launcher pins seemed to be
+       reached late.
+     - medium, not a fault
+     - Budgets count from the mean clock arrival, and port registers sit
+       within 30 ps of it.
+     - Sign-off checks ``sdc`` and ``clocks`` in mode ``func`` at every
+       corner.
+   * - R9
+     - The plane-test estimate was short, putting the tile near 30,600
+       cells at 32 entries against 26,000.
+     - medium
+     - One norm bound per view. The tile is counted at the first synthesis
+       and ``CTX_ENTRIES`` is set within 24 to 40.
+     - The first synthesis run record.
+   * - S1
+     - 24 entries, full six-level trees. The old rule admitted a second root
+       while the first instance held 16 entries without counting the
+       second's growth, and the tile hung with two half-grown instances.
+       Counting both would admit only one instance per tile.
+     - high
+     - The oldest instance has priority and its worst case stays reserved.
+       Others take an entry only while that reserve stays free, and each
+       instance offers only its newest run.
+     - Tile bench ``s1_two_instances`` and the entries bench at 24; the
+       model's occupancy check.
+   * - S2
+     - A second NODE_LOAD to a busy half overwrote the parked one, and the
+       following instance walked stale records.
+     - high
+     - The queue also stops at a NODE_LOAD whose half has a load pending or
+       in progress.
+     - Top bench ``halves``: two consecutive loads to one busy half.
+   * - S3
+     - A queue read that spent a credit was cancelled by a core reset, and
+       the credit was lost for good. Eight such resets hung the port.
+     - high
+     - The retained credit count is spent only when a beat leaves. Reads
+       are gated by credits less an in-flight count that the core reset
+       clears.
+     - Top bench ``credits``: repeated core resets in mid-traffic, with the
+       credit count checked.
