@@ -192,13 +192,15 @@ the chosen ``z``'s ``e`` and table value ``r``, and ``k = max(0, e - 13)``::
    edge = floor(xc * r / 2^(e + 15 - k))    (ceil for x1, y1)
 
 The clamp cannot move a result that lies on the screen, because
-``z / 2^k < 2^14``. Edges are then clamped to the screen, ``x`` to 0..3839
+``z / 2^k < 2^14``. A clamp at +-2^26 gives the same edges for the same
+reason, and the RTL uses that one bit less. Edges are then clamped to the screen, ``x`` to 0..3839
 and ``y`` to 0..2159.
 
 The pyramid has 64x64-pixel texels at level 0 and doubles per level. The
 lookup takes the lowest level ``L`` (0 to 6) at which the rectangle lies in
 one quad, that is ``x0 >> (7+L) == x1 >> (7+L)`` and likewise for ``y``.
-Level 6 always qualifies. The quad address is::
+Level 5 always qualifies, because its quads span 4,096 pixels, so level 6
+(address 702) is never read. The quad address is::
 
    addr = BASE[L] + qy * QW[L] + qx      qx = x0 >> (7+L), qy = y0 >> (7+L)
 
@@ -254,19 +256,39 @@ own, because it routes each answer by the request that it came with.
 cycle      stage
 ========== ================================================================
 0          pick, read port 0, ``nrq_`` flop
-1 to 5     node fetch, record in the ``nrs_`` flop at cycle 5
-6 to 13    plane lanes: six planes of each view in cycles 6 to 11, view 0's
-           projection rows in lanes 1 to 3 at cycle 12
-14 to 16   screen rectangle, level and quad address
-17         ``hrq_`` flop
-18 to 23   Hi-Z round trip, result flop at cycle 23
+1          shortened run written back through port 0 (head fields only)
+5          ``nrs_`` flop
+6          world sphere, record fields into the result buffer, radius
+           terms from one shared multiplier (views 0 to 3 ready at edges 7
+           to 10)
+7 to 16    plane lanes, each a pipeline of operand select and Booth digits,
+           carry-save tree, add and compare. Lanes 1 to 3 evaluate their
+           projection row first (``u``, ``v``, ``w`` ready at edge 9) and
+           then their six planes. Lane 0 evaluates its planes in cycles 10
+           to 15.
+10 to 16   near and far depths, leading ones, reciprocal tables, then two
+           edge units (rounding down and up) for ``x`` and then ``y``
+16         read ports 1 and 2, live and inside masks
+17         masks combined, level, quad address and covered texels,
+           ``hrq_`` flop, masks into the result buffer
+22         ``hrs_`` flop, read port 3
+23         result flop: each covered texel against the near depth
 24         decision, child run into write port 1, survivor into the
-           compaction buffer
+           compaction buffer, and the next pick in the same cycle
 ========== ================================================================
 
-Three tests are in flight in a busy tile. The result buffer (three entries)
-keeps each test's cluster id, first child, child count and the new masks from
-cycles 5 and 13 until cycle 24 (design review R3).
+No lane does more than seven evaluations per test. Three tests are in flight
+in a busy tile. The result buffer (three entries) keeps each test's cluster
+id, first child and child count from cycle 6 and its new masks from cycle 17
+until the decision (design review R3). A Hi-Z answer that is not back by
+cycle 23 keeps view 0.
+
+The tile registers its ``rst_n`` input, so its phase count and its internal
+reset run one cycle behind the port. Only the ``cfg_`` input flop is reset
+from the port itself, so a plane write in the first cycle after reset is
+kept. The node request of tile ``t`` therefore leaves at cycles
+``8n + t + 2`` counted from the first cycle in which the port ``rst_n`` is
+high.
 
 Register file
 ~~~~~~~~~~~~~
@@ -292,7 +314,18 @@ read 3      decision
 An issue that takes the run's last sibling leaves the entry reserved for the
 test. Any other issue shortens the run in place and reserves a free entry.
 A decision writes the child run into the test's reserved entry, or frees it
-when nothing is written. Entries are thus consumed only at root admission and
+when nothing is written; a freed entry counts as free for the pick in the
+same cycle, and an oldest instance that ends there hands over its priority in
+that cycle. Root contexts use write port 0 in cycles 1 to 6 of a slot
+(cycle 1 only when there is no write-back), and a root waits in the input
+register, with ``ctx_ready`` low, until the admission rule allows it.
+
+Each read port returns only the fields that its unit uses. With the schedule
+above, reads 1 to 3 never meet a same-cycle write, so every bypass hit is on
+read 0. ``sts_bypass_hits`` is reported one cycle after the reads.
+
+The newest run is found by a 16-bit creation stamp per run, compared modulo
+2^16. Six-level walks keep two live stamps far closer than 2^15. Entries are thus consumed only at root admission and
 at an issue that reserves a new entry.
 
 Scheduling and admission

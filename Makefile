@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+YOSYS := yosys
+OPENROAD := openroad -exit -no_init -threads 4
+SIGNOFF := signoff
+
+TILE := build/ccu_tile
+TOP := build/kratie_ccu
+
+rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+TILE_RTL := $(call rtl_of,ccu_tile)
+TOP_RTL := $(call rtl_of,kratie_ccu)
+
+LIB := flow/lib/platform.tcl
+OPEN := $(LIB) flow/lib/open.tcl
+TILE_SDC := constraints/ccu_tile/ccu_tile.sdc
+TOP_SDC := constraints/kratie_ccu/kratie_ccu.sdc
+
+# A stage reruns when the hash of its inputs' names and contents differs
+# from the one in its stamp, whatever the files' dates.
+# $(call stage,STAMP,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$({ echo $(2); cat $(2); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(1); echo "$(1): running"; \
+	  $(3) && echo $$sum > $(1); \
+	fi
+endef
+
+.PHONY: all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
+	synth-top floorplan-top place-top images early check-floorplan ci clean FORCE
+
+all: place-tile place-top
+
+# Liberty, unpacked once for ABC
+LIB_FILES := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF, \
+	$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*)))
+
+libs: FORCE
+	$(call stage,build/flow_lib/libs.stamp,$(LIB_FILES),\
+	  for file in $(LIB_FILES); do \
+	    name=$$(basename $$file .gz); \
+	    if [[ $$file == *.gz ]]; then gzip -dc $$file > build/flow_lib/$$name; else cp $$file build/flow_lib/$$name; fi; \
+	  done)
+
+# tile
+synth-tile: libs
+	$(call stage,$(TILE)/synth.stamp,build/flow_lib/libs.stamp $(TILE_RTL) $(LIB) flow/lib/synth.tcl flow/ccu_tile/setup.tcl,\
+	  LEVEL=ccu_tile RTL_FILES="$(TILE_RTL)" $(YOSYS) -q -l $(TILE)/synth.log -c flow/lib/synth.tcl)
+
+floorplan-tile: synth-tile
+	$(call stage,$(TILE)/floorplan.stamp,$(TILE)/synth.stamp $(OPEN) flow/lib/scan.tcl flow/lib/pins.tcl flow/ccu_tile/setup.tcl flow/ccu_tile/floorplan.tcl $(TILE_SDC),\
+	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/floorplan.tcl > $(TILE)/floorplan.log 2>&1)
+
+place-tile: floorplan-tile
+	$(call stage,$(TILE)/place.stamp,$(TILE)/floorplan.stamp $(OPEN) flow/ccu_tile/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl flow/lib/place.tcl $(TILE_SDC),\
+	  LEVEL=ccu_tile $(OPENROAD) flow/lib/global_place.tcl > $(TILE)/global_place.log 2>&1 && \
+	  LEVEL=ccu_tile $(OPENROAD) flow/lib/place.tcl > $(TILE)/place.log 2>&1)
+
+abstract-tile: place-tile
+	$(call stage,$(TILE)/abstract.stamp,$(TILE)/place.stamp $(OPEN) flow/lib/abstract.tcl $(TILE_SDC),\
+	  for corner in slow typical fast; do \
+	    CORNER=$$corner LEVEL=ccu_tile $(OPENROAD) flow/lib/abstract.tcl > $(TILE)/abstract_$$corner.log 2>&1 || exit 1; \
+	  done)
+
+clock-tile: place-tile
+	$(call stage,$(TILE)/clock.stamp,$(TILE)/place.stamp $(OPEN) flow/lib/report.tcl flow/ccu_tile/clock.tcl flow/ccu_tile/eco.tcl $(TILE_SDC),\
+	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/clock.tcl > $(TILE)/clock.log 2>&1 && \
+	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/eco.tcl > $(TILE)/eco.log 2>&1)
+
+# top
+synth-top: libs
+	$(call stage,$(TOP)/synth.stamp,build/flow_lib/libs.stamp $(TOP_RTL) $(LIB) flow/lib/synth.tcl flow/kratie_ccu/setup.tcl,\
+	  LEVEL=kratie_ccu RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(TOP)/synth.log -c flow/lib/synth.tcl)
+
+floorplan-top: synth-top abstract-tile
+	$(call stage,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp $(TILE)/abstract.stamp $(OPEN) flow/lib/scan.tcl flow/lib/pins.tcl flow/kratie_ccu/setup.tcl flow/kratie_ccu/floorplan.tcl $(TOP_SDC),\
+	  LEVEL=kratie_ccu $(OPENROAD) flow/kratie_ccu/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
+
+place-top: floorplan-top
+	$(call stage,$(TOP)/place.stamp,$(TOP)/floorplan.stamp $(OPEN) flow/kratie_ccu/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl flow/lib/place.tcl $(TOP_SDC),\
+	  LEVEL=kratie_ccu $(OPENROAD) flow/lib/global_place.tcl > $(TOP)/global_place.log 2>&1 && \
+	  LEVEL=kratie_ccu $(OPENROAD) flow/lib/place.tcl > $(TOP)/place.log 2>&1)
+
+# pictures
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(abspath $(TILE)/views/ccu_tile.lef)
+
+images:
+	klayout -zz -r flow/lib/image.py -rd layout=$(TILE)/place.def -rd lefs="$(CELL_LEFS)" -rd picture=$(TILE)/place.png
+	klayout -zz -r flow/lib/image.py -rd layout=$(TOP)/place.def -rd lefs="$(TOP_LEFS)" -rd picture=$(TOP)/place.png
+
+# checks
+# CI does not place the top, so its early run reads the netlist unless
+# told otherwise (TOP_EARLY=build/kratie_ccu/place.odb).
+TOP_EARLY := $(TOP)/synth.v
+early: place-tile synth-top
+	$(SIGNOFF) run signoff/ccu_tile.toml --early $(TILE)/place.odb
+	$(SIGNOFF) run signoff/kratie_ccu.toml --early $(TOP_EARLY)
+
+# The top's database comes from place-top, which CI leaves out.
+CHECK_LEVELS := ccu_tile kratie_ccu
+check-floorplan: place-tile
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl | tee build/$$level/check_floorplan.log | grep -E '^(ok|FAIL)|failed' || exit 1; \
+	done
+
+ci:
+	$(SIGNOFF) run signoff/ccu_tile.toml --only lock,design,bench --out build/ci/tile
+	$(SIGNOFF) run signoff/kratie_ccu.toml --only lock,design,bench --out build/ci/top
+	$(MAKE) place-tile
+	$(MAKE) early
+	$(MAKE) check-floorplan CHECK_LEVELS=ccu_tile
+
+clean:
+	rm -rf $(TILE) $(TOP)

@@ -1,0 +1,40 @@
+set design kratie_ccu
+set sdc_file constraints/kratie_ccu/kratie_ccu.sdc
+set clock_period 1250
+
+# synthesis
+set black_boxes {ccu_tile}
+set flattened_modules {ccu_clock_gate ccu_sync ccu_sram_256x128 ccu_sram_256x64}
+
+# views of the level's macros; the tile's come from its own flow
+set tile_views build/ccu_tile/views
+set macro_lefs [concat $sram_lefs [list $tile_views/ccu_tile.lef]]
+set macro_libs {}
+foreach lib $sram_libs {
+  lappend macro_libs [dict create slow $lib typical $lib fast $lib]
+}
+lappend macro_libs [dict create slow $tile_views/ccu_tile_slow.lib \
+  typical $tile_views/ccu_tile_typical.lib fast $tile_views/ccu_tile_fast.lib]
+
+# floorplan
+set utilization 0.52
+set core_margin 2.0
+set channel 10.0
+set halo 1.0
+set min_routing_layer M2
+set max_routing_layer M7
+
+# spine, west to east
+set axi_width 30.0
+set apb_width 30.0
+set sram_pin_gap 20.0
+
+# scan: the tiles' chains 0 to 31 are wired in the RTL
+set scan_chains {clk {32 33 34} pclk {35}}
+set sync_first_stage_pattern {*.meta*}
+
+# placement
+set place_density 0.62
+# Routability-driven placement did not converge at the top: overflow stayed
+# near 0.54 for over 3,000 iterations, so the top is placed for timing only.
+set place_routability 0

@@ -1,0 +1,29 @@
+# klayout -zz -r flow/lib/image.py -rd layout=DEF -rd lefs="A.lef B.lef" -rd picture=PNG
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(layout, options, True)
+
+# Cell and macro outlines and the signal pins; the grid would hide them.
+view.clear_layers()
+shown = {"OUTLINE", "M3.PIN", "M4.PIN", "M5.PIN", "M6.PIN", "M7.PIN"}
+cellview = view.cellview(0)
+for index in cellview.layout().layer_indexes():
+    info = cellview.layout().get_info(index)
+    if info.name in shown:
+        properties = pya.LayerPropertiesNode()
+        properties.source_layer_index = index
+        properties.source_cellview = 0
+        properties.name = info.name
+        properties.fill_color = 0x3060c0 if info.name == "OUTLINE" else 0xe0a020
+        properties.frame_color = properties.fill_color
+        properties.dither_pattern = 5 if info.name == "OUTLINE" else 0
+        view.insert_layer(view.end_layers(), properties)
+
+view.max_hier()
+view.zoom_fit()
+view.save_image(picture, 800, 800)
