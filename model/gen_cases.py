@@ -2,6 +2,7 @@
 """Writes the top testbench's programs, L2 images and expected results into tests/cases."""
 
 import argparse
+import dataclasses
 import os
 import random
 import sys
@@ -624,6 +625,173 @@ def case_traffic(name, seed, id_base, loads=4, count=60):
     return case, ""
 
 
+# Every tile on every plane, deep walks, counters and dropped children
+
+PERF_NODE_TESTS = 0x014
+PERF_CYCLES = 0x018
+PERF_HIZ_RT_MAX = 0x01C
+PERF_SURVIVORS = 0x024
+PERF_INSTANCES = 0x028
+HIZ_ROUND_TRIP = 6
+TILES = 8
+
+# a point well inside each view of camera_views
+VIEW_CENTRES = [(0, 0, 20000), (-100000, 25000, 350000), (162500, 0, 262500), (50000, -20000, 300000)]
+
+
+def outside_one_plane(views, view, plane):
+    """World centre of a radius-one leaf just outside one plane of a view and inside its other five."""
+    nx, ny, nz, _ = views.planes[view][plane]
+    norm = (nx * nx + ny * ny + nz * nz) ** 0.5
+    start = VIEW_CENTRES[view]
+    for step in range(1, 4000):
+        reach = step * 500
+        point = tuple(int(round(c - reach * n / norm)) for c, n in zip(start, (nx, ny, nz)))
+        rt = (1 << leaf_scale(point)) * views.norm_bound[view]
+        dists = [cm.plane_distance(p, point) for p in views.planes[view]]
+        if dists[plane] < -rt - 16 * norm:
+            if all(dists[k] >= rt for k in range(6) if k != plane):
+                return point
+            break
+    raise ValueError("no point outside plane %d of view %d alone" % (plane, view))
+
+
+def leaf_scale(point):
+    scale = 0
+    while any(abs(c) >> scale > 32000 for c in point):
+        scale += 1
+    return scale
+
+
+def placed_leaf(point, cluster_id):
+    """(record, scale, translation) that put a leaf of radius one at point."""
+    scale = leaf_scale(point)
+    centre = tuple(c >> scale for c in point)
+    offset = tuple(c - (k << scale) for c, k in zip(point, centre))
+    node = cm.Node(cx=centre[0], cy=centre[1], cz=centre[2], radius=1, first_child=0,
+                   child_count=0, cluster_id=cluster_id)
+    return node, scale, offset
+
+
+def case_tiles():
+    """Per-tile rounds of eight instances on an idle unit, which the feeder deals to tiles 0 to 7 in order."""
+    views = camera_views(True, 3)
+    case = Case("tiles", views, 41, 0x0B41)
+    rng = case.rng
+    hiz = pyramid(rng, [(0, 0, 15, 15, 100)])
+    unit_centre = (0, 0, 18750)
+    behind = (-18000, -4875, 30000)
+
+    # Deep hierarchy: every node of levels 0 to 3 has the same four children, so the
+    # walk is a full four-child tree six levels deep from 21 records. Children inherit
+    # their parent's inside mask, so we cull the others at levels 4 and 5 by Hi-Z alone.
+    records = {}
+
+    def node(index, centre, radius, first_child, count, cluster_id):
+        records[index] = cm.pack_node(cm.Node(cx=centre[0], cy=centre[1], cz=centre[2],
+                                              radius=radius, first_child=first_child,
+                                              child_count=count, cluster_id=cluster_id))
+
+    node(0, unit_centre, 12, 1, 4, 0x9D000000)
+    for level in range(1, 4):
+        for k in range(4):
+            node(1 + 4 * (level - 1) + k, unit_centre, 12 - 2 * level, 1 + 4 * level, 4,
+                 0x9D000000 + 16 * level + k)
+    node(13, unit_centre, 5, 17, 4, 0x9D000040)
+    for k in range(1, 4):
+        node(13 + k, behind, 1, 17, 4, 0x9D000040 + k)
+    node(17, unit_centre, 3, 0, 0, 0x9D000050)
+    for k in range(1, 4):
+        node(17 + k, behind, 1, 0, 0, 0x9D000050 + k)
+
+    # leaves outside one plane of one view
+    placements = []
+    for view in range(4):
+        for plane in range(6):
+            point = outside_one_plane(views, view, plane)
+            leaf, scale, offset = placed_leaf(point, 0x9E000000 + 16 * view + plane)
+            index = 24 + 6 * view + plane
+            records[index] = cm.pack_node(leaf)
+            placements.append((index, scale, offset))
+
+    # a root whose children lie in the other half, and a plain leaf
+    node(56, unit_centre, 4, 600, 2, 0x9F000001)
+    node(57, unit_centre, 4, 0, 0, 0x9F000002)
+
+    half0 = [records.get(index, 0) for index in range(64)]
+    half1 = [cm.pack_node(dataclasses.replace(cm.unpack_node(word), first_child=cm.unpack_node(word).first_child | 512))
+             if word else 0 for word in half0]
+    case.start(hiz)
+    case.load(0, half0)
+    case.load(512, half1)
+    case.idle()
+    ids = iter(range(0x9100, 0x10000))
+
+    def leaf_instance(root, view_mask, scale=4, offset=(0, 0, 0)):
+        case.instance(cm.Instance(offset[0], offset[1], offset[2], scale, view_mask, root,
+                                  next(ids)))
+
+    # each tile on each plane of each view
+    for round_number in range(24):
+        for tile in range(TILES):
+            index, scale, offset = placements[(round_number + tile) % 24]
+            leaf_instance(index, 15, scale, offset)
+        case.idle()
+
+    # deep walks, three per tile
+    for number in range(3 * TILES):
+        case.instance(cm.Instance(rng.randint(-200, 200), rng.randint(-200, 200),
+                                  rng.randint(-200, 200), 4, 1, 0, next(ids)))
+    case.idle()
+
+    # counters hold while PERF_CTRL.ENABLE is clear
+    case.apb_write(PERF_CTRL, 2)
+    for tile in range(TILES):
+        leaf_instance(57, 15)
+    case.idle()
+    for register in (PERF_NODE_TESTS, PERF_CYCLES, PERF_HIZ_RT_MAX, PERF_SURVIVORS, PERF_INSTANCES):
+        case.apb_read(register, 0)
+
+    # Loads parked in both halves while the unit is stopped become ready in the
+    # same cycle when it starts again, and must still run one after the other.
+    case.apb_write(PERF_CTRL, 0)
+    leaf_instance(5, 1)
+    leaf_instance(512 + 5, 1)
+    case.load(0, relabel(half0, 0x77))
+    case.load(512, relabel(half1, 0x88))
+    case.apb_write(CTRL, cm.ctrl_word(False, views))
+    for _ in range(24):
+        case.apb_read(STATUS, 0x6, 0x7)
+    case.apb_write(CTRL, cm.ctrl_word(True, views))
+    case.idle()
+    leaf_instance(57, 15)
+    leaf_instance(512 + 57, 15)
+    case.idle()
+
+    # one dropping instance per round, in each tile in turn, with every id bit used
+    for tile in range(TILES):
+        case.apb_write(ERROR, 7)
+        case.apb_write(PERF_CTRL, 3)
+        before = (case.unit.outcome.tests, case.unit.outcome.lookups)
+        dropper = 0
+        for position in range(TILES):
+            if position == tile:
+                dropper = (0xFF00 ^ (0x1111 * tile)) | 0x0100
+                case.instance(cm.Instance(0, 0, 0, 4, 1, 56, dropper))
+            else:
+                leaf_instance(57, 14)
+        tests = case.unit.outcome.tests - before[0]
+        assert case.unit.outcome.lookups - before[1] == 1
+        case.idle()
+        case.apb_read(ERROR, 1, 0x7)
+        case.apb_read(ERROR_INSTANCE, dropper, 0xFFFF)
+        case.apb_read(PERF_HIZ_RT_MAX, HIZ_ROUND_TRIP, 0xF)
+        case.apb_read(PERF_NODE_TESTS, tests)
+        case.apb_read(PERF_INSTANCES, TILES)
+    case.finish(counters=False)
+    return case, ""
+
+
 def all_cases():
     return [
         case_workload(),
@@ -642,6 +810,7 @@ def all_cases():
         case_recover("recover_a", 9, 0x8000),
         case_recover("recover_b", 11, 0x8200),
         case_recover("recover_c", 12, 0x8300, hiz_enable=False),
+        case_tiles(),
     ]
 
 

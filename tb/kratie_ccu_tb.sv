@@ -272,6 +272,17 @@ module kratie_ccu_tb;
     end
   end
 
+  // APB answers only while a transfer is selected. We look between edges and allow the
+  // cycle after psel falls, because the master takes pready in the edge that raises it.
+  logic apb_selected_before = 1'b0;
+
+  always @(negedge pclk) begin
+    if (checking && presetn && apb_pready === 1'b1 && !apb_psel && !apb_selected_before) begin
+      fail($sformatf("pready with no transfer, paddr 0x%h", apb_paddr));
+    end
+    apb_selected_before = apb_psel;
+  end
+
   // APB access tasks; an access that presetn abandons is repeated
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
@@ -728,6 +739,9 @@ module kratie_ccu_tb;
       begin
         measure(int'(expect_words[14]) + 2, int'(expect_words[15]), rate, round_trip, bypass);
         $display("FIGURE node_tests_per_kcycle %0d", rate);
+        if (rate < 1000) begin
+          fail($sformatf("%0d node tests per kcycle, one per cycle expected", rate));
+        end
         $display("FIGURE hiz_round_trip_cycles %0d", round_trip[3:0]);
         $display("FIGURE bypass_hits %0d", bypass);
       end
@@ -806,6 +820,16 @@ module kratie_ccu_tb;
     write_ok(CTRL, 32'h0000_0A02);
     read_expect(12'h003, 32'h0000_0A02, 32'h1F03);
     write_ok(CTRL, 32'h0);
+
+    // back-to-back transfers, each answer distinct from the one before
+    write_ok(CTRL, 32'h0000_1502);
+    read_expect(LCH_CREDITS, 32'h8, 32'hF);
+    write_ok(PERF_CTRL, 32'h0);
+    read_expect(CTRL, 32'h0000_1502, 32'h1F03);
+    read_expect(STATUS, 32'h11, 32'h1F);
+    read_expect(CTRL, 32'h0000_1502, 32'h1F03);
+    write_ok(CTRL, 32'h0);
+    read_expect(LCH_CREDITS, 32'h8, 32'hF);
 
     // counters
     write_ok(PERF_CTRL, 32'h1);
@@ -889,6 +913,13 @@ module kratie_ccu_tb;
       end
     join
     wait_dpu();
+  endtask
+
+  // Rounds of eight instances on an idle unit, so every tile sees each scene
+  task automatic test_tiles();
+    u_lch.delay_min = 1;
+    u_lch.delay_max = 4;
+    run_case("tiles");
   endtask
 
   task automatic test_launcher();
@@ -1155,6 +1186,7 @@ module kratie_ccu_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "power_on": test_power_on();
+      "tiles": test_tiles();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
