@@ -34,8 +34,8 @@ define stage
 	fi
 endef
 
-.PHONY: all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
-	synth-top floorplan-top place-top images early check-floorplan ci clean FORCE
+.PHONY: model-check tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
+	synth-top floorplan-top place-top clock-top images early check-floorplan ci clean FORCE
 
 all: place-tile place-top
 
@@ -64,16 +64,16 @@ place-tile: floorplan-tile
 	  LEVEL=ccu_tile $(OPENROAD) flow/lib/global_place.tcl > $(TILE)/global_place.log 2>&1 && \
 	  LEVEL=ccu_tile $(OPENROAD) flow/lib/place.tcl > $(TILE)/place.log 2>&1)
 
-abstract-tile: place-tile
-	$(call stage,$(TILE)/abstract.stamp,$(TILE)/place.stamp $(OPEN) flow/lib/abstract.tcl $(TILE_SDC),\
-	  for corner in slow typical fast; do \
-	    CORNER=$$corner LEVEL=ccu_tile $(OPENROAD) flow/lib/abstract.tcl > $(TILE)/abstract_$$corner.log 2>&1 || exit 1; \
-	  done)
-
 clock-tile: place-tile
 	$(call stage,$(TILE)/clock.stamp,$(TILE)/place.stamp $(OPEN) flow/lib/report.tcl flow/ccu_tile/clock.tcl flow/ccu_tile/eco.tcl $(TILE_SDC),\
 	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/clock.tcl > $(TILE)/clock.log 2>&1 && \
 	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/eco.tcl > $(TILE)/eco.log 2>&1)
+
+abstract-tile: clock-tile
+	$(call stage,$(TILE)/abstract.stamp,$(TILE)/clock.stamp $(OPEN) flow/lib/abstract.tcl $(TILE_SDC),\
+	  for corner in slow typical fast; do \
+	    CORNER=$$corner LEVEL=ccu_tile $(OPENROAD) flow/lib/abstract.tcl > $(TILE)/abstract_$$corner.log 2>&1 || exit 1; \
+	  done)
 
 # top
 synth-top: libs
@@ -88,6 +88,11 @@ place-top: floorplan-top
 	$(call stage,$(TOP)/place.stamp,$(TOP)/floorplan.stamp $(OPEN) flow/kratie_ccu/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl flow/lib/place.tcl $(TOP_SDC),\
 	  LEVEL=kratie_ccu $(OPENROAD) flow/lib/global_place.tcl > $(TOP)/global_place.log 2>&1 && \
 	  LEVEL=kratie_ccu $(OPENROAD) flow/lib/place.tcl > $(TOP)/place.log 2>&1)
+
+clock-top: place-top
+	$(call stage,$(TOP)/clock.stamp,$(TOP)/place.stamp $(OPEN) flow/lib/report.tcl flow/kratie_ccu/clock.tcl flow/kratie_ccu/eco.tcl $(TOP_SDC),\
+	  LEVEL=kratie_ccu $(OPENROAD) flow/kratie_ccu/clock.tcl > $(TOP)/clock.log 2>&1 && \
+	  LEVEL=kratie_ccu $(OPENROAD) flow/kratie_ccu/eco.tcl > $(TOP)/eco.log 2>&1)
 
 # pictures
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -113,12 +118,27 @@ check-floorplan: place-tile
 	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl | tee build/$$level/check_floorplan.log | grep -E '^(ok|FAIL)|failed' || exit 1; \
 	done
 
-ci:
+# The tile's mutants wait for its bench to pass in full (signoff/pending).
+ci: model-check
 	$(SIGNOFF) run signoff/ccu_tile.toml --only lock,design,bench --out build/ci/tile
-	$(SIGNOFF) run signoff/kratie_ccu.toml --only lock,design,bench --out build/ci/top
+	$(SIGNOFF) run signoff/kratie_ccu.toml --only lock,design,bench,mutants --out build/ci/top
 	$(MAKE) place-tile
 	$(MAKE) early
 	$(MAKE) check-floorplan CHECK_LEVELS=ccu_tile
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# model
+model-check:
+	python3 -m unittest discover -s model -p "test_*.py"
+	python3 model/ccu_occupancy.py
+
+# tile bench at the ends of the accepted entry range
+ENTRIES_BENCH := tb/cells/ICGx1_ASAP7_75t_L.v tb/ccu_tile_env.sv tb/ccu_tile_entries_tb.sv
+tile-entries:
+	for entries in 24 40; do \
+	  verilator --binary --timing -Wno-fatal -j 4 --top-module ccu_tile_entries_tb -GENTRIES=$$entries \
+	    -Mdir build/tb_entries/$$entries -y rtl $(ENTRIES_BENCH) > build/tb_entries_$$entries.log 2>&1 || exit 1; \
+	  build/tb_entries/$$entries/Vccu_tile_entries_tb +test=r1_full_trees | tail -2; \
+	done

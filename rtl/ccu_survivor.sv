@@ -63,9 +63,11 @@ module ccu_survivor (
     logic             write_select;
     logic             read_select;
 
+    // Bits 62 to 55 of a record are zero and bit 63 is one, so the tiles
+    // drive them as constants and only bits 54 to 0 are stored.
     for (genvar s = 0; s < 2; s++) begin : g_entry
       logic        slot_clk;
-      logic [63:0] data;
+      logic [54:0] data;
 
       ccu_clock_gate u_gate (
         .clk       (clk),
@@ -75,10 +77,10 @@ module ccu_survivor (
       );
 
       always_ff @(posedge slot_clk) begin
-        data <= record_data[t];
+        data <= record_data[t][54:0];
       end
 
-      assign slot_data[s] = data;
+      assign slot_data[s] = {1'b1, 8'd0, data};
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -29,6 +29,9 @@ if {$mode eq "func"} {
   # own paths get 8 clk cycles. Paths through SI keep the clk period.
   set_multicycle_path 8 -setup -from [get_ports scan_en]
   set_multicycle_path 7 -hold -from [get_ports scan_en]
+  # Its paths into pclk flops take the shift period as their bound too,
+  # in place of the one-period bound of the clock crossings below.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # clk and pclk crossings

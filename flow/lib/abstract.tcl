@@ -1,9 +1,13 @@
 source flow/lib/open.tcl
 
-# Until the tile is routed, the top works from its placed database with
-# ideal clocks and estimated wires.
+# Views come from the clocked database, so that the clock pin carries the
+# tile's own tree. Written from the placed one, the clock pin's load was
+# every register at once, and the top's tree put 2.3 ns on it. Wires are
+# estimated until the tile is routed.
 set abstract_views 1
-load_stage place
+set ::clock_tree_built 1
+load_stage eco
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 

@@ -1,0 +1,34 @@
+Runs
+====
+
+Slow corner SS 0.63 V 100 C and fast corner FF, 5% OCV, 37 ps setup and 8 ps
+hold uncertainty, scan flops in place. Before the clock tree, clocks are ideal
+and wires are estimated from placement. Overflow and DRC columns stay empty
+until a level is routed. "Working tree" marks runs on files that were changed
+again before the commit named.
+
+=== ========== ========= ============== ========= ======== ============= ======== ===== ============================
+#   level      commit    stage          WNS (ps)  TNS (ps) hold slow/fast overflow DRC   cells, area
+=== ========== ========= ============== ========= ======== ============= ======== ===== ============================
+1   ccu_tile   working   place          -171.2    -3059.1  8.3 / -0.2                    62,541 synthesized, 34% SLVT
+                tree,
+                before
+                d380b20
+2   ccu_tile   working   place          +20.2     0        11.3 / 0.0                    57,804 placed, 50.9%
+                tree
+3   kratie_ccu working   place          -68.1     -284.7   14.1 / -8.5                   22,762 placed, 52.2%
+                tree
+4   kratie_ccu working   place          -43.6     -92.2    14.5 / -13.8                  22,666 placed, 52.2%
+                tree
+5   ccu_tile   08864cf   place          +62.8     0        11.0 / -0.2                   54,748 placed, 51.3%
+6   kratie_ccu 08864cf   place          +57.8     0        13.6 / -14.0                  22,624 placed, 52.2%
+7   ccu_tile   this      clock, repair  +5.5      0        23.6 / 9.8                    63,473, 56.9%
+               landing
+8   kratie_ccu this      place          +10.7     0        13.4 / -14.5                  22,584 placed, 52.2%
+               landing
+9   kratie_ccu this      clock          failed                                           hold repair ran out
+               landing                                                                   (RSZ-0060)
+=== ========== ========= ============== ========= ======== ============= ======== ===== ============================
+
+Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
+tree (run 9).
