@@ -25,7 +25,8 @@ by their ``+test=`` argument.
        entry and the last sibling reuses its run's entry. A six-level walk
        holds at most 16 entries (specification, Scheduling and admission).
      - Tile bench run ``r1_full_trees`` at 32 entries, and the entries bench
-       at 24 and 40; the model's occupancy check.
+       at 24 and 40; the model's occupancy check. The run fails: two slots of
+       4,088 are lost at instance hand-over (listed as open).
    * - R2
      - With four views, lane 0 had nine evaluations per test, so a tile
        could start a test only every 16 cycles and the unit made 500 tests
@@ -43,7 +44,8 @@ by their ``+test=`` argument.
      - A three-entry result buffer per tile, written at cycles 5 and 13 and
        read at 24.
      - Model comparison on scenes whose parents fail some views and lie
-       fully inside some planes (top bench ``culling``, tile bench).
+       fully inside some planes (top bench ``cull``, tile bench
+       ``culling_a`` to ``culling_d``).
    * - R4
      - A NODE_LOAD parked behind a long instance of its half held 92
        instances of the other half for about 2,100 cycles.
@@ -58,14 +60,15 @@ by their ``+test=`` argument.
      - No epoch. The AR handshake, the outstanding count and the drain logic
        are cleared only by both resets together. A core reset alone drains
        every burst issued before it.
-     - Top bench ``resets``: two close core resets with bursts outstanding,
-       ``presetn`` alone during a load, both together.
+     - Top bench ``core_reset`` (two close core resets with bursts
+       outstanding), ``apb_reset`` (``presetn`` alone during a load) and
+       ``power_on`` (both together).
    * - R6
      - A core reset dropped ``axi_arvalid`` before ``axi_arready``.
      - medium
      - A pending AR handshake completes through a core reset.
-     - Top bench ``resets``: a core reset in each cycle of an AR handshake,
-       with the bench's AXI protocol assertion.
+     - Top bench ``core_reset``: a core reset in each of 12 cycles of an AR
+       handshake, with the bench's AXI protocol assertion.
    * - R7
      - A child run crossing into the other half read records of a half being
        loaded, and a record naming its ancestor walked for ever.
@@ -113,5 +116,26 @@ by their ``+test=`` argument.
      - The retained credit count is spent only when a beat leaves. Reads
        are gated by credits less an in-flight count that the core reset
        clears.
-     - Top bench ``credits``: repeated core resets in mid-traffic, with the
-       credit count checked.
+     - Top bench ``launcher``: core resets in mid-traffic with credits held
+       back and returned during and after the reset, credit total checked.
+   * - T1
+     - Found by the tile bench. View 0's one norm bound must also cover the
+       projection rows, whose norms carry the pixel scale (about 2,700 for a
+       3840-pixel target), so the near depth is ``w - 2,700 R``. A lookup is
+       made only for spheres beyond about 2,700 radii, and the rectangle is
+       far larger than the sphere's image. Culling stays conservative but
+       the Hi-Z test rarely culls.
+     - medium, open
+     - None yet. A separate radius term for the depth row would cost one
+       more product per test in view 0.
+     - Tile bench ``culling_a`` to ``culling_d`` and ``extremes`` exercise
+       the lookups that do happen; no run measures the cull rate.
+   * - T2
+     - The context bound ``G = 16`` rests on the occupancy model's runs, not
+       on a proof. With several instances in a tile, one instance's runs can
+       stack out of level order, so the per-level argument of the plan does
+       not hold as stated.
+     - medium, open
+     - None yet.
+     - The occupancy model (full trees alone and in fours, 200 random mixes
+       at 24 and 40 entries) and the tile bench's assertions.

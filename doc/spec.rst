@@ -541,5 +541,31 @@ counter                  counts
 Sizes and margins
 -----------------
 
-The derivations of the tile's entry count, the floorplan and the timing
-budgets follow in the sections below as they are measured.
+These figures come from the first synthesis and placement (run records
+"First synthesis" and "Placement of both levels"). They are not frozen yet:
+the outline is fixed at RTL freeze.
+
+The tile synthesizes to 56,171 cells and 7,720 um2 at 32 entries. The plane
+lanes (22,105 cells with their products) and the screen-rectangle unit
+(10,368) are most of it, so the planned 26,000 cells were short, and 24
+entries would save only about 1,800 cells while costing rate. At 52%
+utilization the tile's core is about 120 x 132 um (die 124.4 x 136.3 um,
+aspect 1.10). Its south edge, 124 um long, carries all 470 or so signal pins
+on M3 and M5, at about 0.5 um per pin on each layer.
+
+The top is sized so that the eight tiles at their abstract size, the ten
+SRAMs and the top's own cells fill 52% of its core. Two rows of four tiles
+with 10 um channels give a width of 4 x 124.4 + 3 x 10 = 527.5 um of core,
+and the spine takes the height that is left: 541.4 - 2 x 136.3 = 268.8 um,
+far more than the 84 um of a staging SRAM. The die is 531.8 x 545.7 um.
+
+The launcher budget leaves 1.25 - 0.8125 - 0.037 = 0.40 ns from the queue
+output flops to the north pins. The queue output flops therefore sit at the
+centre of the spine's north side, under the centre channel of the north row,
+about 140 um from the pins.
+
+Each tile port is timed with 60% of the period outside the tile in
+``func``. The top's side of a tile boundary path holds a flop, the spine bus
+and a buffer, so it gets 750 ps, and the tile keeps
+1.25 - 0.75 - 0.037 = 0.463 ns from its pin to its port flop, about three
+times what a buffer and 30 um of wire take.

@@ -718,6 +718,13 @@ def case_tiles():
     node(56, unit_centre, 4, 600, 2, 0x9F000001)
     node(57, unit_centre, 4, 0, 0, 0x9F000002)
 
+    # A leaf whose rounded-up y1 lands exactly on 256, the first pixel row of a
+    # level-2 texel. The last carry-save level of the upper edge unit takes the
+    # carry into bit 27 of that product from two carry rows at once, so losing
+    # it there leaves y1 at 255.
+    node(58, (-1511, -23449, 26862), 1, 0, 0, 0x9F000003)
+    edge_offset = (0, 0, 26863)
+
     half0 = [records.get(index, 0) for index in range(64)]
     half1 = [cm.pack_node(dataclasses.replace(cm.unpack_node(word), first_child=cm.unpack_node(word).first_child | 512))
              if word else 0 for word in half0]
@@ -788,6 +795,20 @@ def case_tiles():
         case.apb_read(PERF_HIZ_RT_MAX, HIZ_ROUND_TRIP, 0xF)
         case.apb_read(PERF_NODE_TESTS, tests)
         case.apb_read(PERF_INSTANCES, TILES)
+
+    # y1 on a texel boundary, one round
+    # Row 0 of the quad is nearer than the leaf and row 1 is far, so the leaf
+    # survives only while its rectangle reaches row 1.
+    world = cm.world_sphere(cm.unpack_node(records[58]), cm.Instance(*edge_offset, 0, 1, 58, 0))
+    lookup = cm.hiz_lookup(views, world, world[3])
+    assert (lookup.y1, lookup.level, lookup.rows) == (256, 2, (0, 1))
+    quad = 0xFFFF_FFFF_0000_0000
+    case.dpu(lookup.address, quad)
+    case.unit.hiz[lookup.address] = quad
+    case.op(OP_DPU_WAIT)
+    for tile in range(TILES):
+        case.instance(cm.Instance(*edge_offset, 0, 1, 58, next(ids)))
+    case.idle()
     case.finish(counters=False)
     return case, ""
 
