@@ -41,6 +41,24 @@ commit 3773531 and again at the commit that adds this table.
 | static IR drop | 3% per rail (tile 1%, top 2%) | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
+## Open items
+
+- The tile bench's full-tree run loses 2 of 4,088 issue slots at instance
+  hand-over (design review R1); the unit still measures 1,000 tests per 1,000
+  cycles.
+- The top's mutation check catches 25 of 30 mutants over all modules (26
+  needed) and 14 of 20 in control logic. The tile's mutation check waits for
+  its bench to pass in full.
+- The top's clock tree stops in hold repair (run record "Top clock tree").
+- The Hi-Z test rarely culls, because view 0's single norm bound also covers
+  the projection rows (design review T1). The context bound of 16 entries is
+  measured, not proved (T2).
+- The flow's own timing mode gives `scan_en` a multicycle that stands for the
+  10 ns shift clock; sign-off's modes never see it, and no testbench assertion
+  backs it yet.
+- Not run yet: routing, GDS, DRC, LVS, antennas, IR drop, gate-level
+  simulation, equivalence, crossings and the full sign-off at either level.
+
 ## Building and testing
 
 The tools needed are Yosys (with read_slang), OpenROAD, Verilator, Icarus
