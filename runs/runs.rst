@@ -32,3 +32,9 @@ again before the commit named.
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
 tree (run 9).
+
+CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
+(``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's
+mutation check took 16 (24 of 30 caught at that commit, listed as open) and
+the tile's synthesis and placement 9. The machine was also running another
+mutation check at the time.
