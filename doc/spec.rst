@@ -348,7 +348,7 @@ than 16 entries. That is a measurement, not a proof, and it is listed as such
 in the design review.
 
 Sharing the file between instances needs more than a count of free entries
-(second review, case 1). The tile therefore orders its instances by age:
+(design review S1). The tile therefore orders its instances by age:
 
 * The oldest instance has priority, and its growth is always covered:
   ``free >= G - held(oldest)`` holds at every cycle, where ``held`` counts its
@@ -414,7 +414,7 @@ the descriptor queue is handled in order:
   that was dealt a root is not dealt another for eight cycles, which covers
   its status round trip.
 * NODE_LOAD of half ``h``: waits while half ``h`` has a load pending or in
-  progress (second review, case 2). Otherwise, if half ``h`` has instances in
+  progress (design review S2). Otherwise, if half ``h`` has instances in
   the tiles, it is parked in the pending register and the queue goes on.
   Otherwise the load starts.
 * A pending load starts once its half has no instance left.
@@ -465,7 +465,7 @@ The launcher credit counter holds eight credits after power-on. It is spent
 only when a beat leaves with ``lch_valid`` and grows with each
 ``lch_credit`` pulse. Queue reads are gated by ``credits - reads_in_flight``,
 where the in-flight count is cleared by the core reset, so a read that a
-reset cancels returns its credit (second review, case 3).
+reset cancels returns its credit (design review S3).
 
 Clocks and resets
 -----------------
