@@ -103,8 +103,8 @@ by their ``+test=`` argument.
        Others take an entry only while that reserve stays free, and each
        instance offers only its newest run.
      - Tile bench ``s1_two_instances`` and the entries bench at 24; the
-       model's occupancy check. The run loses 2 of 2,742 slots at the end of
-       its window (listed as open).
+       model's occupancy check. The run starts a test in every slot of its
+       window (2,740 slots), and every tile run checks the issue order.
    * - S2
      - A second NODE_LOAD to a busy half overwrote the parked one, and the
        following instance walked stale records.

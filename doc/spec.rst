@@ -385,9 +385,10 @@ oldest can therefore always finish, and the file is never over-committed.
 Each instance offers only its newest run, which keeps the order inside an
 instance strictly newest-first and so keeps the bound ``G``. The pick takes
 the oldest instance's offer when it is issuable. Otherwise, while the oldest
-drains, a root that has not been tested yet in an instance behind the second
-oldest goes first among the younger offers, and in every other case the
-newest issuable offer wins. The root rule closes the gap at hand-over: the
+holds no run and has only sixth-level tests in flight (a narrower condition
+than draining above), a root that has not been tested yet in an instance
+behind the second oldest goes first among the younger offers, and in every
+other case the newest issuable offer wins. The root rule closes the gap at hand-over: the
 newest-first pick had left the youngest instance's root untested, so when it
 became the oldest the tile waited on that root's test. A run is not issuable
 while the compaction buffer has no room for its survivor (occupancy plus tests

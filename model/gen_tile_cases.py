@@ -26,6 +26,11 @@ KIND_TEST = 0x07
 KIND_LOOKUP = 0x08
 KIND_ERROR = 0x09
 KIND_DONE = 0x0A
+KIND_SCENE = 0x0B
+KIND_PUSH = 0x0C
+
+# A push word names a test that writes a child run: the instance's number in
+# dealing order in aux [20:11] and the test's position in its walk in aux [10:0].
 
 # Must match the bench's case array
 CASE_WORDS = 8192
@@ -133,6 +138,7 @@ class TileCase:
         self.hiz_fill = FAR
         self.hiz = {}
         self.instances = []
+        self.scenes = []
         self.cursor = [0, 512]
         self.next_cluster = 0x1000 + (seed & 0xFF) * 0x10000
         self.next_instance = 0x100 + (seed & 0x3F) * 0x200
@@ -164,6 +170,16 @@ class TileCase:
     def instance_id(self):
         self.next_instance += 1
         return self.next_instance & 0xFFFF
+
+    def new_scene(self, views):
+        """Later roots run under new views, dealt once the tile is idle again."""
+        assert views.hiz_enable == self.views.hiz_enable and views.depth_shift == self.views.depth_shift
+        self.scenes.append((self.views, self.instances))
+        self.views = views
+        self.instances = []
+
+    def all_scenes(self):
+        return self.scenes + [(self.views, self.instances)]
 
     def random_tree(self, half, centre, radius, levels, branching=(0, 1, 2, 3, 4, 4, 4), junk=False):
         """Nested spheres in object space; returns the root index."""
@@ -277,7 +293,10 @@ class TileCase:
             for lookup in self.walk_lookups(inst):
                 dn = min(lookup.zn >> self.views.depth_shift, 65535)
                 depths.setdefault(lookup.address, []).append(dn)
+        earlier = self.earlier_quads()
         for address, seen in sorted(depths.items()):
+            if address in earlier:
+                continue
             if self.rng.random() >= fraction:
                 continue
             if self.rng.random() < 0.5:
@@ -302,32 +321,52 @@ class TileCase:
         for inst in self.instances:
             for lookup in self.walk_lookups(inst):
                 seen.setdefault(lookup.address, []).append(lookup)
+        earlier = self.earlier_quads()
         for n, (address, lookups) in enumerate(sorted(seen.items())):
-            if len(lookups) != 1:
+            if len(lookups) != 1 or address in earlier:
                 continue
             dn = min(lookups[0].zn >> self.views.depth_shift, 65535)
             texel = dn if n % 2 else max(0, dn - 1)
             self.hiz[address] = texel * 0x0001000100010001
 
-    def walk_lookups(self, inst):
-        found = []
+    def earlier_quads(self):
+        """Quads that the scenes before the current one read."""
+        found = set()
+        for views, instances in self.scenes:
+            for inst in instances:
+                found.update(lookup.address for lookup in self.walk_lookups(inst, views))
+        return found
+
+    def walk_lookups(self, inst, views=None):
+        views = self.views if views is None else views
         hiz = self.quads()
-        runs = [cm.root_context(inst)]
+        return [result.lookup for _, _, result in self.walk(views, hiz, inst, missing_ok=True)
+                if result.lookup is not None]
+
+    def walk(self, views, hiz, inst, missing_ok=False):
+        """(position, record index, result) of every test of an instance's walk.
+
+        The root is at position 0 and child k of position p at 4p + 1 + k, which
+        names a test independently of the order in which the tile takes the runs.
+        """
+        runs = [(cm.root_context(inst), None)]
         while runs:
-            ctx = runs.pop()
+            ctx, parent = runs.pop()
             for offset in range(ctx.left + 1):
                 index = (ctx.node + offset) % cm.NODE_RECORDS
-                result = cm.test_node(self.views, hiz, self.staging.get(index, 0), ctx, inst)
-                if result.lookup is not None:
-                    found.append(result.lookup)
+                if index not in self.staging and not missing_ok:
+                    raise cm.ModelError("%s: node %d has no record" % (self.name, index))
+                position = 0 if parent is None else 4 * parent + 1 + offset
+                result = cm.test_node(views, hiz, self.staging.get(index, 0), ctx, inst)
+                yield position, index, result
                 if result.children is not None:
-                    runs.append(result.children)
-        return found
+                    runs.append((result.children, position))
 
     # expectations
 
     def expect(self):
-        """Node tests per record, lookups per quad, survivors, drops per instance, instances per half."""
+        """Node tests per record, lookups per quad, survivors, drops per instance, instances per half,
+        and the tests that write a child run, by instance number and position."""
         hiz = self.quads()
         tests = Counter()
         lookups = Counter()
@@ -335,16 +374,12 @@ class TileCase:
         survivors = Counter()
         errors = Counter()
         done = Counter()
+        pushes = []
         occluded = 0
-        for inst in self.instances:
-            runs = [cm.root_context(inst)]
-            while runs:
-                ctx = runs.pop()
-                for offset in range(ctx.left + 1):
-                    index = (ctx.node + offset) % cm.NODE_RECORDS
-                    if index not in self.staging:
-                        raise cm.ModelError("%s: node %d has no record" % (self.name, index))
-                    result = cm.test_node(self.views, hiz, self.staging[index], ctx, inst)
+        number = 0
+        for views, instances in self.all_scenes():
+            for inst in instances:
+                for position, index, result in self.walk(views, hiz, inst):
                     tests[index] += 1
                     if result.lookup is not None:
                         lookups[result.lookup.address] += 1
@@ -356,21 +391,23 @@ class TileCase:
                     if result.dropped:
                         errors[inst.instance_id] += 1
                     if result.children is not None:
-                        runs.append(result.children)
-            done[inst.root >> 9] += 1
+                        pushes.append((number, position))
+                done[inst.root >> 9] += 1
+                number += 1
 
         # The model's own walk must agree
         total = cm.Outcome()
-        for inst in self.instances:
-            walk = cm.walk_instance(self.views, hiz, self.staging, inst)
-            total.tests += walk.tests
-            total.lookups += walk.lookups
-            total.survivors.extend(walk.survivors)
+        for views, instances in self.all_scenes():
+            for inst in instances:
+                walk = cm.walk_instance(views, hiz, self.staging, inst)
+                total.tests += walk.tests
+                total.lookups += walk.lookups
+                total.survivors.extend(walk.survivors)
         assert total.tests == sum(tests.values())
         assert total.lookups == sum(lookups.values())
         assert Counter(total.survivors) == survivors
         return dict(tests=tests, lookups=lookups, levels=levels, survivors=survivors,
-                    errors=errors, done=done, occluded=occluded)
+                    errors=errors, done=done, pushes=pushes, occluded=occluded)
 
     # output
 
@@ -401,13 +438,16 @@ class TileCase:
             words.append(word(KIND_NODE, index, self.staging[index]))
         for address in sorted(self.hiz):
             words.append(word(KIND_HIZ, address, self.hiz[address]))
-        writes = cm.plane_register_writes(self.views)
-        if self.settings["shuffle_cfg"]:
-            self.rng.shuffle(writes)
-        for offset, data in writes:
-            words.append(word(KIND_CFG, offset >> 2, data))
-        for inst in self.instances:
-            words.append(word(KIND_ROOT, 0, cm.pack_instance(inst) & ((1 << 81) - 1)))
+        for scene, (views, instances) in enumerate(self.all_scenes()):
+            writes = cm.plane_register_writes(views)
+            if scene == 0 and self.settings["shuffle_cfg"]:
+                self.rng.shuffle(writes)
+            if scene > 0:
+                words.append(word(KIND_SCENE, scene, 0))
+            for offset, data in writes:
+                words.append(word(KIND_CFG, offset >> 2, data))
+            for inst in instances:
+                words.append(word(KIND_ROOT, 0, cm.pack_instance(inst) & ((1 << 81) - 1)))
         for record, count in sorted(result["survivors"].items()):
             words.append(word(KIND_SURVIVOR, count, record))
         for index, count in sorted(result["tests"].items()):
@@ -418,6 +458,9 @@ class TileCase:
             words.append(word(KIND_ERROR, count, instance_id))
         for half, count in sorted(result["done"].items()):
             words.append(word(KIND_DONE, count, half))
+        for number, position in result["pushes"]:
+            assert number < 1024 and position < 2048
+            words.append(word(KIND_PUSH, (number << 11) | position, 0))
         assert len(words) < CASE_WORDS, "%s: %d words" % (self.name, len(words))
         path = os.path.join(directory, "tile_%s.hex" % self.name)
         with open(path, "w") as handle:
@@ -575,7 +618,8 @@ def roots_stream(seed=51):
 
 
 def extremes(seed=61):
-    """Full-range normals, offsets, scales and radii, and depths down to zn = 1."""
+    """Full-range normals, offsets, scales and radii, and depths down to zn = 1, then plane and
+    quad boundaries in a second scene."""
     case = TileCase("extremes", seed, tile_id=0)
     rng = case.rng
     views = cm.Views()
@@ -652,8 +696,120 @@ def extremes(seed=61):
                                 child_count=0, cluster_id=case.cluster()))
         case.add_instance(parent, (0, 0, 0), scale, view_mask=4)
     case.exact_quads()
+    boundary_scene(case)
     case.settings.update(credit_delay=(1, 4), cfg_gap=0)
     return case
+
+
+def exact_place(world, scale):
+    """Translation and object-space centre that put a node exactly at a world point."""
+    centre = tuple(w >> scale for w in world)
+    translation = tuple(w - (c << scale) for w, c in zip(world, centre))
+    assert all(-32768 <= c <= 32767 for c in centre), world
+    return translation, centre
+
+
+def bit22_offset(rng, scale, reach):
+    """Plane offset with bit 22 set whose plane lies within reach of the origin."""
+    while True:
+        offset = rng.randint(-scale * reach, scale * reach)
+        if (offset >> 22) & 1 and -(1 << 31) <= offset < (1 << 31):
+            return offset
+
+
+def boundary_scene(case, reach=3_900_000):
+    """Second scene: spheres just inside and just outside plane bounds whose offsets use bit 22
+    and up, view 0's near and far planes within reach, and points whose rectangle's low edge lies
+    just past a quad boundary at depths below 1,024, where every depth bit reaches the tables."""
+    rng = case.rng
+    views = cm.Views()
+    planes, projection, bound = camera(focal=1920, offset=(0, 0, 0), near=300, far=3_000_000)
+    views.planes[0] = planes
+    views.projection = projection
+    views.norm_bound[0] = bound
+    views.hiz_enable = case.views.hiz_enable
+    views.depth_shift = case.views.depth_shift
+
+    # Boxes of axis normals, a few units to a few hundred long
+    boxes = {}
+    for v in range(1, 4):
+        planes = []
+        limits = []
+        for axis in range(3):
+            while True:
+                low_scale, high_scale = rng.choice((1, 2, 3, 5, 16, 200)), rng.choice((1, 3, 7, 100, 250))
+                low_offset = bit22_offset(rng, low_scale, reach)
+                high_offset = bit22_offset(rng, high_scale, reach)
+                low, high = -low_offset / low_scale, high_offset / high_scale
+                if high - low > 2_000_000:
+                    break
+            normal = [0, 0, 0]
+            normal[axis] = low_scale
+            planes.append(tuple(normal) + (low_offset,))
+            normal[axis] = -high_scale
+            planes.append(tuple(normal) + (high_offset,))
+            limits.append((low, high))
+        views.planes[v] = planes
+        views.norm_bound[v] = max(abs(n) for plane in planes for n in plane[:3])
+        boxes[v] = limits
+    check_views(views)
+    case.new_scene(views)
+
+    def add(world, scale, radius, view_mask):
+        translation, centre = exact_place(world, scale)
+        index = case.allocate(len(case.instances) & 1, 1)
+        case.put(index, cm.Node(cx=centre[0], cy=centre[1], cz=centre[2], radius=radius, first_child=0,
+                                child_count=0, cluster_id=case.cluster()))
+        case.add_instance(index, translation, scale, view_mask=view_mask)
+
+    # Each plane's bound: dist = -rt lives, dist = -rt - 1 dies, and a random step up to 2^22 either way
+    def near_bound(v, p, centre, scale):
+        nx, ny, nz, offset = views.planes[v][p]
+        axis = next(a for a in range(3) if (nx, ny, nz)[a])
+        length = abs((nx, ny, nz)[axis])
+        sign = 1 if (nx, ny, nz)[axis] > 0 else -1
+        steps = max(1, ((1 << 22) - 1) // length - 1)
+        for radius, extra, alive in ((rng.randrange(4), 0, True), (rng.randrange(4), 0, False),
+                                     (rng.randrange(8), rng.randrange(steps), True),
+                                     (rng.randrange(8), rng.randrange(steps), False)):
+            rt = (radius << scale) * views.norm_bound[v]
+            if sign > 0:
+                edge = -((rt + offset) // length)
+                position = edge + extra if alive else edge - 1 - extra
+            else:
+                edge = (rt + offset) // length
+                position = edge - extra if alive else edge + 1 + extra
+            world = list(centre)
+            world[axis] = position
+            dist = cm.plane_distance(views.planes[v][p], world)
+            assert (dist >= -rt) == alive and -rt - (1 << 22) <= dist < -rt + (1 << 22), (v, p, dist, rt)
+            add(tuple(world), scale, radius, 1 << v)
+
+    for v in range(1, 4):
+        centre = tuple(int(low + high) // 2 for low, high in boxes[v])
+        for p in range(6):
+            near_bound(v, p, centre, 7)
+    for p, scale in ((4, 0), (5, 7)):
+        depth = 300 if p == 4 else 3_000_000
+        near_bound(0, p, (0, 0, depth), scale)
+
+    # Points (radius 0) just right of a quad column edge, or just below a quad row edge
+    for n, depth in enumerate((300, 312, 333, 385, 400, 451, 512, 520, 600, 643, 704, 768, 801, 896,
+                               960, 1000, 1016, 1023)):
+        horizontal = n % 2 == 0
+        target = 128 * rng.randint(10, 29) if horizontal else 128 * rng.randint(8, 16)
+        low, high = -depth, depth
+        while high - low > 1:
+            middle = (low + high) // 2
+            world = (middle, 0, depth) if horizontal else (depth // 16, middle, depth)
+            lookup = cm.hiz_lookup(views, world, 0)
+            if (lookup.x0 if horizontal else lookup.y0) >= target:
+                high = middle
+            else:
+                low = middle
+        world = (high, 0, depth) if horizontal else (depth // 16, high, depth)
+        add(world, 0, 0, 1)
+    case.exact_quads()
 
 
 def wide_rows(seed=71):
@@ -723,7 +879,7 @@ def main(argv=None):
         drops = sum(result["errors"].values())
         levels = " ".join("L%d:%d" % (level, n) for level, n in sorted(result["levels"].items()))
         print("tile_%s: %d roots, %d tests, %d lookups (%s), %d occluded, %d survivors, %d drops"
-              % (case.name, len(case.instances), tests, lookups, levels, result["occluded"],
+              % (case.name, sum(len(instances) for _, instances in case.all_scenes()), tests, lookups, levels, result["occluded"],
                  survivors, drops))
         if case.name in ("r1_full_trees",) and tests != 4 * FULL_TREE_TESTS:
             print("r1_full_trees does not walk four full trees")

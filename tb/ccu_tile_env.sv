@@ -54,6 +54,8 @@ module ccu_tile_env #(
   localparam logic [7:0] KIND_LOOKUP   = 8'h08;
   localparam logic [7:0] KIND_ERROR    = 8'h09;
   localparam logic [7:0] KIND_DONE     = 8'h0A;
+  localparam logic [7:0] KIND_SCENE    = 8'h0B;
+  localparam logic [7:0] KIND_PUSH     = 8'h0C;
 
   localparam int CASE_WORDS     = 8192;
   localparam int MAX_ROOTS      = 1024;
@@ -64,6 +66,12 @@ module ccu_tile_env #(
   localparam int STALL_LIMIT    = 6000;
   localparam longint CYCLE_LIMIT = 400000;
   localparam int MAX_REPORTS    = 20;
+  localparam int MAX_SCENES     = 8;
+
+  // Issue order: a test's decision is at cycle 24, in the slot of the pick
+  // three tests later, and the oldest instance's reserve is G entries.
+  localparam int DECISION_CYCLES = 24;
+  localparam int RESERVE         = 16;
 
   // The specification leaves the phase origin to the tile. We count phase 0 in the first
   // cycle after the last reset edge, so a node request of tile t shows at the port in our
@@ -89,6 +97,11 @@ module ccu_tile_env #(
   logic [31:0]  cfg_write_data [MAX_CFG];
   int           root_count;
   int           cfg_count;
+  int           scene_count;
+  int           scene_first_cfg [MAX_SCENES + 1];
+  int           scene_first_root [MAX_SCENES + 1];
+  int           scene;
+  bit           pushes [int];
   string        test_name;
 
   logic [2:0]   setting_tile_id;
@@ -160,6 +173,41 @@ module ccu_tile_env #(
   longint       slot_cycle [$];
   logic         slot_used [$];
 
+  // Issue order model: each instance's runs as a stack, newest at the back.
+  // A run written by a decision carries the cycle of that decision, which
+  // orders it as the tile's creation stamp does. A root's admission cycle is
+  // known within bounds: the clock edges admit_early and admit_late, where
+  // admit_late is -1 while it is not known.
+  typedef struct {
+    int     node;
+    int     left;
+    int     depth;
+    int     parent;
+    int     sibling;
+    longint created;
+  } run_t;
+
+  typedef struct {
+    int     number;
+    int     position;
+    int     depth;
+    int     node;
+    longint start;
+  } test_t;
+
+  run_t         runs [MAX_ROOTS][$];
+  test_t        in_flight [$];
+  int           flying [MAX_ROOTS];
+  longint       dealt_at [MAX_ROOTS];
+  longint       admit_early [MAX_ROOTS];
+  longint       admit_late [MAX_ROOTS];
+  int           deal_headroom [MAX_ROOTS];
+  int           live [$];
+  logic         order_lost;
+  int           order_checks;
+  test_t        last_decided;
+  logic         decided_now;
+
   task automatic fail(input string text);
     errors++;
     if (errors <= MAX_REPORTS)
@@ -188,6 +236,10 @@ module ccu_tile_env #(
 
     root_count = 0;
     cfg_count = 0;
+    scene_count = 1;
+    scene_first_cfg[0] = 0;
+    scene_first_root[0] = 0;
+    pushes.delete();
     expected_survivors.delete();
     expected_errors.delete();
     expected_survivor_total = 0;
@@ -262,10 +314,23 @@ module ccu_tile_env #(
         end
         KIND_DONE:
           expected_done[payload[0]] = 32'(aux);
+        KIND_SCENE: begin
+          if (scene_count >= MAX_SCENES)
+            fail("too many scenes in the case");
+          else begin
+            scene_first_cfg[scene_count] = cfg_count;
+            scene_first_root[scene_count] = root_count;
+            scene_count++;
+          end
+        end
+        KIND_PUSH:
+          pushes[int'(aux)] = 1'b1;
         default:
           fail($sformatf("unknown case word %0d kind %02h", i, kind));
       endcase
     end
+    scene_first_cfg[scene_count] = cfg_count;
+    scene_first_root[scene_count] = root_count;
   endtask
 
   task automatic clear_observations();
@@ -302,6 +367,266 @@ module ccu_tile_env #(
     credits_held = 2;
     credit_due.delete();
     drought_end = 0;
+    foreach (live[i])
+      runs[live[i]].delete();
+    live.delete();
+    in_flight.delete();
+    foreach (flying[i]) begin
+      flying[i] = 0;
+      dealt_at[i] = -1;
+      admit_early[i] = -1;
+      admit_late[i] = -1;
+    end
+    order_lost = 1'b0;
+    order_checks = 0;
+    decided_now = 1'b0;
+  endtask
+
+  // Issue order model
+
+  task automatic order_deal(input int number);
+    runs[number].delete();
+    runs[number].push_back('{node: int'(roots[number][64:55]), left: 0, depth: 0, parent: -1, sibling: 0,
+                             created: -1});
+    dealt_at[number] = cycle;
+
+    // The tile takes a root two edges after its deal at the earliest, and
+    // never in the slot's plan or pick cycle, or in a write-back cycle.
+    // Only an issue that reserves an entry for a younger instance lowers the
+    // headroom, once a slot, so with one entry to spare the root goes in at
+    // the first cycle free of those, unless such an issue comes first
+    // (order_pick drops the bound then).
+    admit_early[number] = cycle + 2;
+    while (order_step(admit_early[number]) == 7 || order_step(admit_early[number]) == 0)
+      admit_early[number]++;
+    admit_late[number] = admit_early[number];
+    if (order_step(admit_late[number]) == 1)
+      admit_late[number]++;
+    deal_headroom[number] = int'(sts_headroom);
+    if (sts_headroom == 6'd0)
+      admit_late[number] = -1;
+    flying[number] = 0;
+    live.push_back(number);
+  endtask
+
+  // Step of the tile's slot in the cycle that ends at a given edge: the
+  // pick (step 0) ends one edge before its node request shows.
+  function automatic int order_step(input longint edge_cycle);
+    return int'(3'(phase + 3'(edge_cycle - cycle) - tile_id - PHASE_OFFSET + 3'd1));
+  endfunction
+
+  function automatic logic order_fresh(input int number);
+    return runs[number].size() > 0 && runs[number][$].parent < 0;
+  endfunction
+
+  function automatic int order_held(input int number);
+    return runs[number].size() + flying[number];
+  endfunction
+
+  // Decisions of the tests that started DECISION_CYCLES ago or earlier
+  task automatic order_decide();
+    test_t        test;
+    logic [127:0] record;
+    int           count;
+
+    decided_now = 1'b0;
+    while (in_flight.size() > 0 && in_flight[0].start + DECISION_CYCLES <= cycle) begin
+      test = in_flight.pop_front();
+      flying[test.number]--;
+      if (pushes.exists((test.number << 11) | test.position)) begin
+        record = node_memory[test.node];
+        count = (record[76:74] > 3'd4) ? 4 : int'(record[76:74]);
+        runs[test.number].push_back('{node: int'(record[73:64]), left: count - 1, depth: test.depth + 1,
+                                      parent: test.position, sibling: 0,
+                                      created: test.start + DECISION_CYCLES - 1});
+      end
+      if (order_held(test.number) == 0)
+        for (int i = 0; i < live.size(); i++)
+          if (live[i] == test.number) begin
+            live.delete(i);
+            break;
+          end
+      last_decided = test;
+      decided_now = 1'b1;
+    end
+  endtask
+
+  // A root is admitted once ctx_ready is seen high after its deal, because
+  // the tile holds ctx_ready low while a root waits in its input register.
+  task automatic order_admissions();
+    if (ctx_ready)
+      foreach (live[i])
+        if (admit_late[live[i]] < 0 && cycle >= dealt_at[live[i]] + 5)
+          admit_late[live[i]] = cycle - 2;
+  endtask
+
+  // What the bench can be sure of at a pick: whether an instance is
+  // admitted, whether its newest run is certainly issuable, whether a root
+  // behind the second oldest is certainly first (1), certainly not (0) or
+  // either (2), and whether one offer certainly goes before another.
+  function automatic logic order_known(input int number);
+    return !order_fresh(number) || (admit_late[number] >= 0 && admit_late[number] <= cycle - 3);
+  endfunction
+
+  function automatic int order_free();
+    int free;
+    free = ENTRIES;
+    foreach (live[i])
+      free -= order_held(live[i]);
+    return free;
+  endfunction
+
+  function automatic logic order_offers(input int number, input int oldest);
+    if (!order_known(number) || runs[number].size() == 0)
+      return 1'b0;
+    if (runs[number][$].left == 0)
+      return 1'b1;
+    if (number == oldest && order_free() >= 1)
+      return 1'b1;
+    return order_free() - 1 >= RESERVE - order_held(oldest);
+  endfunction
+
+  // The plan saw neither the run that this cycle's decision writes nor the
+  // end of that decision's test.
+  function automatic int order_boost_state(input int oldest);
+    int  plan_runs;
+    logic deep_only;
+    logic shallow;
+
+    plan_runs = runs[oldest].size();
+    if (decided_now && last_decided.number == oldest && pushes.exists((oldest << 11) | last_decided.position))
+      plan_runs--;
+    deep_only = plan_runs == 0;
+    shallow = 1'b0;
+    for (int i = 0; i < plan_runs; i++)
+      if (runs[oldest][i].depth < 5)
+        shallow = 1'b1;
+    foreach (in_flight[i])
+      if (in_flight[i].number == oldest) begin
+        if (in_flight[i].depth != 5)
+          deep_only = 1'b0;
+        if (in_flight[i].depth < 4)
+          shallow = 1'b1;
+      end
+    if (decided_now && last_decided.number == oldest) begin
+      if (last_decided.depth != 5)
+        deep_only = 1'b0;
+      if (last_decided.depth < 4)
+        shallow = 1'b1;
+    end
+    return shallow ? 0 : deep_only ? 1 : 2;
+  endfunction
+
+  function automatic logic order_newer(input int first, input int second);
+    longint a;
+    longint b;
+
+    if (order_fresh(first) && order_fresh(second))
+      return first > second;
+    a = runs[first][$].created;
+    b = runs[second][$].created;
+    if (order_fresh(first))
+      return admit_early[first] > b;
+    if (order_fresh(second))
+      return admit_late[second] >= 0 && admit_late[second] < a;
+    return a > b;
+  endfunction
+
+  function automatic logic order_before(input int first, input int second, input int oldest, input int next,
+                                        input int boost);
+    logic first_boosted;
+    logic second_boosted;
+    logic first_plain;
+    logic second_plain;
+
+    if (first == oldest)
+      return 1'b1;
+    if (second == oldest)
+      return 1'b0;
+    first_boosted = boost == 1 && order_fresh(first) && first != next;
+    second_boosted = boost == 1 && order_fresh(second) && second != next;
+    first_plain = boost == 0 || !order_fresh(first) || first == next;
+    second_plain = boost == 0 || !order_fresh(second) || second == next;
+    if (first_boosted && second_plain)
+      return 1'b1;
+    if ((first_boosted && second_boosted) || (first_plain && second_plain))
+      return order_newer(first, second);
+    return 1'b0;
+  endfunction
+
+  task automatic order_pick(input int index);
+    int   candidates [$];
+    int   oldest;
+    int   next;
+    int   boost;
+    int   picked;
+    int   position;
+    run_t top;
+    logic sure;
+
+    foreach (live[i])
+      if (runs[live[i]].size() > 0 && runs[live[i]][$].node == index
+          && !(order_fresh(live[i]) && admit_early[live[i]] > cycle - 3))
+        candidates.push_back(live[i]);
+    if (candidates.size() == 0) begin
+      fail($sformatf("node %0d requested, the next node of no instance's newest run", index));
+      order_lost = 1'b1;
+      return;
+    end
+
+    oldest = live[0];
+    next = (live.size() > 1) ? live[1] : -1;
+    boost = order_known(oldest) ? order_boost_state(oldest) : 2;
+
+    // Instances that walk one hierarchy can offer the same node
+    picked = -1;
+    if (candidates.size() == 1)
+      picked = candidates[0];
+    else if (order_known(oldest))
+      foreach (candidates[i]) begin
+        sure = order_offers(candidates[i], oldest);
+        foreach (candidates[j])
+          if (j != i && !order_before(candidates[i], candidates[j], oldest, next, boost))
+            sure = 1'b0;
+        if (sure)
+          picked = candidates[i];
+      end
+    if (picked < 0) begin
+      $display("tile bench: issue order no longer followed from cycle %0d, node %0d offered by %0d instances",
+               cycle, index, candidates.size());
+      order_lost = 1'b1;
+      return;
+    end
+
+    // The oldest instance's offer wins, then a root behind the second oldest
+    // while the oldest drains, then the newest offer.
+    if (order_known(oldest)) begin
+      order_checks++;
+      if (picked != oldest && order_offers(oldest, oldest))
+        fail($sformatf("node %0d of instance %0d issued before the oldest instance %0d's node %0d",
+                       index, picked, oldest, runs[oldest][$].node));
+      foreach (live[i])
+        if (live[i] != picked && live[i] != oldest && order_offers(live[i], oldest)
+            && order_before(live[i], picked, oldest, next, boost))
+          fail($sformatf("node %0d of instance %0d issued before node %0d of instance %0d, which goes first",
+                         index, picked, runs[live[i]][$].node, live[i]));
+    end
+
+    top = runs[picked][$];
+    if (picked != oldest && top.left > 0)
+      foreach (live[i])
+        if (deal_headroom[live[i]] == 1 && order_fresh(live[i]) && cycle <= admit_late[live[i]])
+          admit_late[live[i]] = -1;
+    position = (top.parent < 0) ? 0 : 4 * top.parent + 1 + top.sibling;
+    in_flight.push_back('{number: picked, position: position, depth: top.depth, node: top.node, start: cycle});
+    flying[picked]++;
+    if (top.left == 0)
+      void'(runs[picked].pop_back());
+    else begin
+      runs[picked][$].node = (top.node + 1) % 1024;
+      runs[picked][$].left = top.left - 1;
+      runs[picked][$].sibling = top.sibling + 1;
+    end
   endtask
 
   // Cycle count and the tile's phase
@@ -392,9 +717,10 @@ module ccu_tile_env #(
         holdoff--;
       if (root_gap > 0)
         root_gap--;
-      if (roots_dealt < root_count && holdoff == 0 && root_gap == 0 && ctx_ready) begin
+      if (roots_dealt < scene_first_root[scene + 1] && holdoff == 0 && root_gap == 0 && ctx_ready) begin
         ctx_valid <= 1'b1;
         ctx_data <= roots[roots_dealt];
+        order_deal(roots_dealt);
         if (roots_dealt == window_root)
           window_start = cycle + 64;
 
@@ -457,6 +783,13 @@ module ccu_tile_env #(
           fail("status event while the tile is in reset");
       end
     end else if (checking) begin
+      if (!order_lost) begin
+        order_decide();
+        order_admissions();
+        if (nrq_valid)
+          order_pick(int'(nrq_index));
+      end
+
       if (nrq_valid) begin
         if (phase != tile_id + PHASE_OFFSET)
           fail($sformatf("node request in phase %0d, tile %0d", phase, tile_id));
@@ -542,7 +875,7 @@ module ccu_tile_env #(
   // testbench top has delayed them, so every process sees them at the
   // following edge.
   task automatic write_configuration();
-    for (int i = 0; i < cfg_count; i++) begin
+    for (int i = scene_first_cfg[scene]; i < scene_first_cfg[scene + 1]; i++) begin
       cfg_valid <= #0.1 1'b1;
       cfg_addr <= #0.1 cfg_write_addr[i];
       cfg_data <= #0.1 cfg_write_data[i];
@@ -567,6 +900,7 @@ module ccu_tile_env #(
   // Start of one pass: the first configuration write goes in the first cycle out of reset
   task automatic start_pass();
     rst_n <= #0.1 1'b1;
+    scene = 0;
     write_configuration();
     repeat (4) @(posedge clk);
     if (!sts_idle || !ctx_ready || int'(sts_headroom) != ENTRIES)
@@ -589,6 +923,12 @@ module ccu_tile_env #(
     starts = 0;
     lost = 0;
     stop = (window_end_done > 0) ? window_end : last_test_cycle - longint'(window_tail);
+
+    // A slot after the case's last test has no work left to start, so the
+    // window never reaches past it. Tests that never start are caught by the
+    // test count, not here.
+    if (stop > last_test_cycle)
+      stop = last_test_cycle;
     foreach (slot_cycle[i]) begin
       if (slot_cycle[i] > stop)
         break;
@@ -650,6 +990,7 @@ module ccu_tile_env #(
     if (setting_expect_bypass && bypass_total == 0)
       fail("no register-file bypass hit");
 
+    $display("tile bench: %0d picks checked against the issue order", order_checks);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE bypass_hits %0d", bypass_total);
     if (seen_hiz_pulses > 0)
@@ -746,6 +1087,17 @@ module ccu_tile_env #(
           // Each pass runs as another tile, so the phase offset is checked for several numbers
           hold_reset(setting_tile_id + 3'(3 * (pass + 1)));
           break;
+        end
+        // The next scene's views are written once the tile is idle
+        if (scene + 1 < scene_count && roots_dealt == scene_first_root[scene + 1] && instances_held == 0
+            && sts_idle) begin
+          feeding = 1'b0;
+          scene++;
+          $display("tile bench: scene %0d from cycle %0d", scene, cycle);
+          write_configuration();
+          repeat (4) @(posedge clk);
+          feeding = 1'b1;
+          last_progress_cycle = cycle;
         end
         if (pass_complete() && cycle - last_progress_cycle > QUIET_CYCLES) begin
           final_checks();
