@@ -119,8 +119,12 @@ synth-top: libs
 	$(call stage,$(TOP)/synth.stamp,build/flow_lib/libs.stamp $(TOP_RTL) $(LIB) flow/lib/synth.tcl flow/kratie_ccu/setup.tcl,\
 	  LEVEL=kratie_ccu RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(TOP)/synth.log -c flow/lib/synth.tcl)
 
+# The top reads the tile's views, not its layout, so new fill or a new GDS
+# of the tile leaves the top's stages alone while the views are unchanged.
+TILE_VIEWS := $(foreach corner,slow typical fast,$(TILE)/views/ccu_tile_$(corner).lib) $(TILE)/views/ccu_tile.lef
+
 floorplan-top: synth-top abstract-tile
-	$(call stage,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp $(TILE)/abstract.stamp $(OPEN) flow/lib/scan.tcl flow/lib/pins.tcl flow/kratie_ccu/setup.tcl flow/kratie_ccu/floorplan.tcl $(TOP_SDC),\
+	$(call stage,$(TOP)/floorplan.stamp,$(TOP)/synth.stamp $(TILE_VIEWS) $(OPEN) flow/lib/scan.tcl flow/lib/pins.tcl flow/kratie_ccu/setup.tcl flow/kratie_ccu/floorplan.tcl $(TOP_SDC),\
 	  LEVEL=kratie_ccu $(OPENROAD) flow/kratie_ccu/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
 
 place-top: floorplan-top
@@ -144,13 +148,13 @@ droute-top: groute-top
 # The fakeram macros have no layout in the kit, so their cells stay empty.
 # hold repair on the routed, extracted database
 eco-route-top: droute-top
-	$(call stage,$(TOP)/route_eco.stamp,$(TOP)/droute.stamp $(OPEN) flow/lib/report.tcl flow/lib/extract.tcl flow/lib/route_eco.tcl $(TOP_SDC),\
+	$(call stage,$(TOP)/route_eco.stamp,$(TOP)/droute.stamp $(OPEN) flow/lib/report.tcl flow/lib/extract.tcl flow/lib/route_eco.tcl flow/kratie_ccu/clock_eco.tcl $(TOP_SDC),\
 	  LEVEL=kratie_ccu STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(TOP)/extract_route.log 2>&1 && \
 	  LEVEL=kratie_ccu THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/lib/route_eco.tcl > $(TOP)/route_eco.log 2>&1)
 
 # the nets of any marker left by the ECO's router, routed again
 route-clean-top: eco-route-top
-	$(call stage,$(TOP)/route_clean.stamp,$(TOP)/route_eco.stamp $(OPEN) flow/lib/report.tcl flow/lib/extract.tcl flow/lib/route_clean.tcl $(TOP_SDC),\
+	$(call stage,$(TOP)/route_clean.stamp,$(TOP)/route_eco.stamp $(OPEN) flow/lib/report.tcl flow/lib/extract.tcl flow/lib/route_clean.tcl flow/kratie_ccu/clock_eco.tcl $(TOP_SDC),\
 	  LEVEL=kratie_ccu STAGE=route_eco $(OPENROAD) flow/lib/extract.tcl > $(TOP)/extract_route_eco.log 2>&1 && \
 	  LEVEL=kratie_ccu THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/lib/route_clean.tcl > $(TOP)/route_clean.log 2>&1)
 

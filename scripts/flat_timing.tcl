@@ -137,6 +137,11 @@ foreach {check corner side} {setup slow max hold fast min} {
   set crossing [sta::time_sta_ui [$worst slack]]
   puts [format "%s at %s: WNS %+.1f ps overall, %+.1f ps through tile pins" $check $corner $overall $crossing]
   sta::report_path_end $worst
+
+  # A new search frees the paths found above, so this comes last.
+  if {$overall < 0} {
+    report_checks -path_delay $side -scenes $corner -group_path_count 1
+  }
   if {$overall < 0 || $crossing < 0} {
     incr failures
   }

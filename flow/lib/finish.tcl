@@ -5,9 +5,14 @@ set ::clock_tree_built 1
 load_stage route_clean
 set_propagated_clock [all_clocks]
 
-# Filler of each threshold, since the rows know each implant. Filler only:
-# decaps added after routing can break spacing to wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+# Decaps first, widest first, then filler, in each threshold. With one-site
+# filler alone the top held nine million instances, more than sign-off could
+# read in the machine's memory.
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_L ${name}_ASAP7_75t_SL
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -14,22 +14,34 @@ foreach corner [dict keys $corners] {
 }
 
 # Slew from extracted wires: a few clock-gate enables on the scan-enable
-# tree came out 5 ps over the slow corner's limit.
+# tree came out 5 ps over the slow corner's limit. With a 5% margin, 24 of
+# the top's long nets stayed up to 8% over it, so the top keeps 20%.
 set block [ord::get_db_block]
 set routed_masters [dict create]
 foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 5
+if {[file exists flow/$design/clock_eco.tcl]} {
+  set clock_eco_stage clean
+  source flow/$design/clock_eco.tcl
+}
+repair_design -slew_margin [dict get {ccu_tile 5 kratie_ccu 20} $design]
+set units [$block getDbUnitsPerMicron]
+
+# Hold again at the top, now on extracted wires for the ECO's buffers: the
+# ECO reached +15 ps on its estimates, and the routed top read +1.6 ps.
+if {$design eq "kratie_ccu"} {
+  repair_timing -hold -hold_margin 15
+}
 
 # Hold endpoints that the ECO's repair left short, often the scan input
 # of a flop right beside the one that drives it, each get a buffer in
 # front of the pin. repair_timing reported them mended, yet the extracted
 # database still had the pin on its old net.
 set inserted 0
-set units [$block getDbUnitsPerMicron]
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max 2.0] {
+set patch_slack [dict get {ccu_tile 2.0 kratie_ccu 8.0} $design]
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max $patch_slack] {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input"} {
     continue
@@ -41,6 +53,35 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2
   incr inserted
 }
 puts "route clean: $inserted hold buffers put in front of their pins"
+
+# A wire that crosses a tile has no row under its middle, and repair_design
+# leaves it over the limit. Each such load gets a buffer placed halfway,
+# which the legalizer moves to the nearest row, in a channel or the spine.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set patched 0
+set slow_loads [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    dict set slow_loads $name 1
+  }
+}
+foreach name [dict keys $slow_loads] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $pin \
+    -location [list [expr {($load_x + $driver_x) / 2.0 / $units}] [expr {($load_y + $driver_y) / 2.0 / $units}]] \
+    -buffer_name slew_patch_$patched -net_name slew_patch_net_$patched
+  incr patched
+}
+puts "route clean: $patched buffers halfway along long wires"
 
 # Only new and resized cells move, and their nets are routed afresh.
 set changed {}

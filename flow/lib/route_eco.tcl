@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set eco_nets {}
+if {[file exists flow/$design/clock_eco.tcl]} {
+  set clock_eco_stage route
+  source flow/$design/clock_eco.tcl
+}
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin
 
@@ -68,6 +73,13 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 puts "route eco: [llength $changed] new or resized cells, $rerouted nets rerouted"
