@@ -42,12 +42,18 @@ again before the commit named.
 14  kratie_ccu 68ba778   routed, ECO,   +93.5     0        +13.8 / +1.6  0        0     40,179 at global
                          extracted                                                       route, 52.7%; on
                                                                                          run 12's views
+15  kratie_ccu this      routed, clock   +91.7     0        +20.0 / +8.0  0        0     499,489 with decap fill,
+               landing   ECO, extracted                                                  52.7%; run 14 refilled,
+                                                                                         route ECO and clean-up
+                                                                                         again
+16  ccu_tile   06e6b2f   routed, ECO,   +33.8     0        +17.6 / +5.4  0        0     run 12 with decap fill;
+                         extracted                                                       views equal to run 12's
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
 tree (runs 9, 11 and 13), routing and the routed-database ECO (runs 10 to 12 and 14),
 first sign-off of the tile (runs 10 and 12), first sign-off of the top
-(run 14).
+(run 14), decap fill and the top's routed clock ECO (runs 15 and 16).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's

@@ -54,35 +54,6 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2
 }
 puts "route clean: $inserted hold buffers put in front of their pins"
 
-# A wire that crosses a tile has no row under its middle, and repair_design
-# leaves it over the limit. Each such load gets a buffer placed halfway,
-# which the legalizer moves to the nearest row, in a channel or the spine.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set patched 0
-set slow_loads [dict create]
-foreach line [split $slew_report \n] {
-  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    dict set slow_loads $name 1
-  }
-}
-foreach name [dict keys $slow_loads] {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $pin \
-    -location [list [expr {($load_x + $driver_x) / 2.0 / $units}] [expr {($load_y + $driver_y) / 2.0 / $units}]] \
-    -buffer_name slew_patch_$patched -net_name slew_patch_net_$patched
-  incr patched
-}
-puts "route clean: $patched buffers halfway along long wires"
-
 # Only new and resized cells move, and their nets are routed afresh.
 set changed {}
 foreach inst [$block getInsts] {

@@ -13,78 +13,81 @@ The picture is the routed top (M4 to M7 and the outlines, made with
 `flow/lib/image.py` from the top's routed database of run 14 of
 `runs/runs.rst`): the eight tiles under their M7 straps, the spine with the
 staging SRAMs on the west and the Hi-Z SRAMs on the east, and the launcher
-and front-end buses in the centre channels. `runs/ccu_tile_final.png` shows
-the routed tile (run 12).
+and front-end buses in the centre channels. Run 15, which the figures below
+come from, is the same routing with decap fill and about 1,100 more buffers
+from its routed ECO. `runs/ccu_tile_final.png` shows the routed tile (run 12,
+whose routing run 16 keeps).
 
 **Status: not signed off.** The RTL is frozen (specification, Sizes and
 margins). Both levels are routed, extracted and streamed to GDS. The tile's
-full sign-off run gives SIGNOFF OPEN: every check passes but the ones listed
-in `signoff/pending`. The top, routed on the tile's views (run 14 of
-`runs/runs.rst`), passes the function and logic checks of its full sign-off
-run (bench, coverage, gate-level runs, equivalence, crossings) with mutants
-open; its layout, timing and deck checks did not finish, because the
-sign-off process ran out of the machine's memory on the top's nine million
-filler cells (run record "First full sign-off of the top").
+full sign-off run gives **SIGNOFF PASS** (run 16 of `runs/runs.rst`, flow of
+commit 06e6b2f). The top (run 15) passes every sign-off check but two:
+`electrical`, where two wires across a tile end 1 and 8 ps over the slew
+limit, and `mutants`, at 25 of 30 (26 needed). Both are listed in
+`signoff/pending` and below. `make signoff` has not been run end to end from a
+clean checkout, so the whole design is not signed off.
 
 ## Targets and measured results
 
-Tile figures are from `signoff run signoff/ccu_tile.toml` on the routed
-tile of commit a1db5af (run 12 of `runs/runs.rst`), except where a row names
-another source. Top figures are from the flow's final report of run 14 (the
-top routed on run 12's views, flow of commit 68ba778), with extracted wires
-but not yet from `signoff`. Bench figures are from `signoff run --only bench`
-at commit 4c11de4.
+Tile figures are from `signoff run signoff/ccu_tile.toml` (SIGNOFF PASS) on
+run 16, the routed tile of run 12 with decap fill. Top figures are from
+`signoff` on run 15 (run 14's routed top with decap fill, the routed clock
+ECO and the second hold repair), whose full run was split in two (run record
+"Decap fill and the top's routed clock ECO"), except where a row names
+another source. Bench figures are from the same runs.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, tile | 1.25 ns at SS 0.63 V 100 C | setup +33.8 ps, signoff slack check passes in func and shift | tile sign-off |
-| hold, tile (SS, FF) | met | +17.6 / +5.4 ps | tile sign-off, flow final report |
-| core clock, top | 1.25 ns | setup +93.5 ps at SS after routing and extraction | top final report, run 14 |
-| hold, top | met | +13.8 ps (SS), +1.6 ps (FF) after the routed-database ECO | top final report, run 14 |
+| core clock, tile | 1.25 ns at SS 0.63 V 100 C | setup +33.8 ps; slack check passes in func and shift | tile sign-off, run 16 |
+| hold, tile (SS, FF) | met | +17.6 / +5.4 ps | tile sign-off, run 16 |
+| core clock, top | 1.25 ns | setup +85.0 ps at SS | top sign-off `slack`, run 15 |
+| hold, top (SS, FF) | met | +20.2 / +1.0 ps | top sign-off `slack`, run 15 |
+| flat timing, both levels | met | setup +39.4 ps, hold +1.2 ps (also across the tile boundary) | `make flat-timing`, runs 15 and 16 |
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
 | same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
 | lost slots, full trees (R1) | none | 0 of 4,099 at 32 and 40 entries, 5 at 24 | tile bench, entries bench |
 | tile size | about 26,000 cells (plan), 52,000 locked | 57,267 after synthesis | tile sign-off `synth_cells` |
-| utilization | tile 52%, top 52% | tile 52% of the placed netlist, 57.5% after clock tree and hold repair; top 52.1% placed, 52.7% routed | floorplan logs, tile sign-off, run 14 |
+| utilization | tile 52%, top 52% | tile 52% of the placed netlist, 57.5% after clock tree and hold repair; top 52.1% placed, 52.7% routed | floorplan logs, tile sign-off, run 15 |
 | tile aspect ratio | at most 1.5 | 1.10 (125.2 x 137.1 um) | tile sign-off |
-| channels between tiles | at most 12 um | 10.04 um | `make vt-mix`, run 14 |
-| SLVT share | at most 32% | tile 0.3%, top 0.4% | tile sign-off run, run 14 report |
-| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6; top M2 to M7, 0 markers | tile sign-off `routing`, run 14 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.20% (VSS); top's run did not finish | tile sign-off `ir` |
-| tile power | none set | 12.7 mW on r1_full_trees | tile sign-off `power` |
-| DRC, LVS | clean | tile clean (DRC on 37 of 182 windows, LVS by connectivity: ASAP7 has no deck) | tile sign-off |
-| clock skew, tile | port registers within 30 ps of the mean | port skew 31 ps, 5% of the period passes signoff's check | tile sign-off `clocks` |
+| channels between tiles | at most 12 um | 10.04 um | `make vt-mix`, run 15 |
+| SLVT share | at most 32% | tile 0.37%, top 0.90% | `make vt-mix`, runs 15 and 16 |
+| routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, 0 markers | sign-off `routing` |
+| slew, capacitance | Liberty limits | tile passes; top 2 pins over (0.328 and 0.321 ns against 0.32) | sign-off `electrical` |
+| clock skew | port registers within 30 ps of the mean | both levels pass signoff's check (5% of the period) | sign-off `clocks` |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.18%, top 1.03% (VDD), sum 1.23% | sign-off `ir`, `make ir-sum` on run 14 refilled |
+| power | none set | tile 12.7 mW, top 175 mW with tiles | sign-off `power` |
+| DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182, top 594 of 2,970; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
+| mutants | 85% (all), 70% (control) | tile 86.7% / 90%; top 83.3% / 70% | sign-off `mutants` |
+| scan chains | within one clock, at most 2,000 flops | 36 chains, 68,615 flops, longest 1,975, each shifts through | `make scan-shift`, runs 15 and 16 |
+| register file | cell count and placed box in each tile | 1,504 cells, 42.6 x 60.2 um, in all eight tiles | `make regfile-report`, run 15 |
+| coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.2% | sign-off `coverage` |
 
 ## Open items
 
 Every item is also in `signoff/pending` where it has a sign-off key.
 
-- `s1_two_instances` loses 2 of 2,742 issue slots in the last cycles of its
-  window. It passed only while the testbench drove task signals at the clock
-  edge; with inputs changing 100 ps after the edge, as a gate-level run needs,
-  it fails. Since every run must pass first, the tile's coverage and mutation
-  checks are not measured.
+- Top `electrical`: two single wires of 130 to 140 um across a tile end at
+  0.328 and 0.321 ns of slew against 0.32. No row lies under their middle,
+  so `repair_design` leaves them. Three attempts on the routed database are
+  in the run record; the fix needs the driving buffers placed differently
+  before routing.
 - The top's mutation check catches 25 of 30 mutants over all modules (26
   needed; 14 of 20 in control logic passes). Two survivors are equivalent,
   one changes only the survivor order that the specification leaves free,
   and two need states that no run reached (30 context entries in use, a zero
   reserve margin).
-- The top's layout, timing, power, IR and deck checks have no result: the
-  sign-off process was stopped by the kernel at 44 GB, reading a database of
-  9.06 million instances, nearly all one-site filler. A second run of the
-  timing, placement and grid checks passed placement and ran out of its
-  50-minute cap in the timing sessions. Filling the top with
-  decaps before detailed routing is the next step. `make signoff` has not
-  been run end to end from a clean checkout.
-- Flat timing across both levels (`make flat-timing`, run 14) reads hold
-  -4.4 ps at the fast corner and -1.7 ps across the tile boundary, with setup
-  +39.4 ps; the top alone reads +1.6 ps and the tile alone +5.4 ps.
+- `make signoff` has not been run end to end from a clean checkout. The
+  top's stages of run 15 from the route ECO on were run by hand with the
+  Makefile's commands, on run 14's routed database.
 - The Hi-Z test rarely culls, because view 0's single norm bound also covers
   the projection rows (design review T1). The context bound of 16 entries is
   measured, not proved (T2).
 - The tile's utilization is 57.5% once the clock tree and 7,300 hold
   buffers are in, against 52% at the floorplan.
+- The top's tree pads its gate and leaf groups on placement estimates; once
+  routed, its registers spread over 237 ps at the slow corner (flat timing),
+  and the routed clock ECO mends only the port registers and slow edges.
 
 ## Building and testing
 
