@@ -866,6 +866,146 @@ def case_full_trees():
     return case, "scheduling model: %d tests in %d cycles" % (tests, cycles)
 
 
+# Shapes of walks as nested tuples: a node is the tuple of its children
+LEAF = ()
+
+
+def full_shape(levels):
+    shape = LEAF
+    for _ in range(levels):
+        shape = (shape,) * 4
+    return shape
+
+
+def chain_shape(length, end=LEAF):
+    shape = end
+    for _ in range(length):
+        shape = (shape,)
+    return shape
+
+
+class ShapeRecords:
+    """Records whose walks have given shapes, with equal child runs stored once.
+
+    Every node with children and the first leaf of each run lie inside view 0,
+    and the other leaves of a run lie behind the Hi-Z occluder.
+    """
+
+    def __init__(self, first, centre, behind, cluster_base):
+        self.first = first
+        self.cursor = first
+        self.centre = centre
+        self.behind = behind
+        self.cluster_base = cluster_base
+        self.words = {}
+        self.runs = {}
+
+    def root(self, shape):
+        index = self.cursor
+        self.cursor += 1
+        self.node(index, shape, 0, False)
+        return index
+
+    def run(self, children, level):
+        if (children, level) not in self.runs:
+            start = self.cursor
+            self.cursor += len(children)
+            self.runs[(children, level)] = start
+            for k, child in enumerate(children):
+                self.node(start + k, child, level, not child and k > 0)
+        return self.runs[(children, level)]
+
+    def node(self, index, shape, level, hidden):
+        where = self.behind if hidden else self.centre
+        self.words[index] = cm.pack_node(cm.Node(
+            cx=where[0], cy=where[1], cz=where[2], radius=1 if hidden else max(1, 12 - 2 * level),
+            first_child=self.run(shape, level + 1) if shape else 0, child_count=len(shape),
+            cluster_id=(self.cluster_base + 16 * index + level) & 0xFFFFFFFF))
+
+    def records(self):
+        return [self.words[index] for index in range(self.first, self.cursor)]
+
+
+# One shape per round of eight instances, so every tile walks the same list.
+# In the sixth round a tile holds its younger instances exactly at the
+# oldest's reserve, and the scheduling model loses no slot after that.
+ADMISSION_ROUNDS = [
+    chain_shape(1), chain_shape(2), (LEAF, LEAF, LEAF, chain_shape(4)), chain_shape(2, full_shape(3)),
+    (full_shape(4), full_shape(4), LEAF, LEAF), (full_shape(2),) * 4, (full_shape(2),) * 4,
+    chain_shape(3), chain_shape(2), full_shape(3),
+]
+
+
+def unit_schedule(trees):
+    """Deal times and lost slots of the eight-tile scheduling model."""
+    tiles = [ccu_occupancy.Tile(32, phase=t) for t in range(TILES)]
+    queue = list(enumerate(trees))
+    deals = []
+    lost = []
+    cycle = 0
+    while queue or any(tile.instances for tile in tiles):
+        if queue:
+            ready = [tile for tile in tiles if tile.ready() and cycle - tile.last_deal >= 8
+                     and cycle % 8 != tile.phase]
+            if ready:
+                best = max(ready, key=lambda tile: (tile.headroom(), -tile.phase))
+                age, tree = queue.pop(0)
+                best.admit(tree, age, age)
+                best.last_deal = cycle
+                deals.append(cycle)
+        for tile in tiles:
+            if not tile.step(cycle) and cycle % 8 == tile.phase and tile.instances:
+                lost.append(cycle)
+        cycle += 1
+    return deals, lost
+
+
+def case_admission():
+    """Mixed walks that hold every tile's younger instances at the oldest's reserve."""
+    views = camera_views(True, 3)
+    case = Case("admission", views, 7, 0x0C70)
+    rng = case.rng
+    hiz = pyramid(rng, [(0, 0, 15, 15, 100)])
+    shapes = ShapeRecords(0, (0, 0, 18750), (-18000, -4875, 30000), 0xE0000000)
+    roots = [shapes.root(shape) for shape in ADMISSION_ROUNDS]
+    half0 = shapes.records()
+    half1 = []
+    for word in half0:
+        node = cm.unpack_node(word)
+        if node.child_count:
+            node = dataclasses.replace(node, first_child=node.first_child | 512)
+        half1.append(cm.pack_node(node))
+    case.start(hiz)
+    case.load(0, half0)
+    case.load(512, half1)
+    case.idle()
+    trees = []
+    for number in range(TILES * len(ADMISSION_ROUNDS)):
+        round_number = number // TILES
+        inst = cm.Instance(rng.randint(-200, 200), rng.randint(-200, 200), rng.randint(-200, 200),
+                           4, 1, roots[round_number] + 512 * (number % 2), 0xB000 + number)
+        case.instance(inst)
+        trees.append(instance_tree(case, inst))
+    assert [ccu_occupancy.tree_tests(tree) for tree in trees[::TILES]] == \
+        [ccu_occupancy.tree_tests(shape) for shape in ADMISSION_ROUNDS]
+
+    # The window opens while the eighth round is dealt, which the two loads
+    # and the descriptor queue put at 66 descriptors taken, and closes well
+    # ahead of the next slot that the model loses, because the bench's
+    # register writes stretch it by about 130 cycles.
+    deals, lost = unit_schedule(trees)
+    opened = 7 * TILES
+    start = deals[opened + 2] + 100
+    closing = min(cycle for cycle in lost if cycle > start)
+    window = closing - 400 - start
+    assert not any(start - 250 <= cycle < start for cycle in lost)
+    assert window > 5000
+    case.window = (opened + 8 + 2, window)
+    case.finish(counters=False)
+    return case, "scheduling model: window from cycle %d to %d, lost slots %s" % (
+        start, start + window, sorted(set(lost)))
+
+
 def all_cases():
     return [
         case_workload(),
@@ -886,6 +1026,7 @@ def all_cases():
         case_recover("recover_c", 12, 0x8300, hiz_enable=False),
         case_tiles(),
         case_full_trees(),
+        case_admission(),
     ]
 
 

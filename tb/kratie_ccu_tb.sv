@@ -928,26 +928,30 @@ module kratie_ccu_tb;
     u_lch.delay_min = 1;
     u_lch.delay_max = 4;
     run_case("tiles");
-    full_trees();
+    full_rate("full_trees", "full trees");
+    full_rate("admission", "admission at the reserve");
   endtask
 
-  // Two full six-level trees per tile fill every context file to its limit and
-  // hand the reserve over once, and the unit must still start a test every cycle.
-  task automatic full_trees();
+  // A case whose window the scheduling model fills with one test per cycle.
+  // In full_trees two full six-level trees per tile fill every context file
+  // to its limit and hand the reserve over once. In admission the younger
+  // instances of each tile stop exactly at the oldest's reserve, and a take
+  // beyond it shows later as a lost slot.
+  task automatic full_rate(input string name, input string label);
     longint rate;
     logic [31:0] round_trip;
     logic [31:0] bypass;
     int sent_before;
-    load_case("full_trees");
+    load_case(name);
     sent_before = u_gfe.sent;
     fork
       run_program(-1, -1);
       begin
         measure(sent_before + int'(expect_words[14]), int'(expect_words[15]), rate, round_trip,
                 bypass);
-        $display("full trees: %0d node tests per kcycle", rate);
+        $display("%s: %0d node tests per kcycle", label, rate);
         if (rate < 1000) begin
-          fail($sformatf("full trees hold %0d node tests per kcycle", rate));
+          fail($sformatf("%s hold %0d node tests per kcycle", label, rate));
         end
       end
     join
