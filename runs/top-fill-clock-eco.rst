@@ -79,8 +79,12 @@ The full run on run 15 passed lock, size, structure, design, crossings,
 equiv, placement, parasitics, slack, corners, grid, exceptions, clocks
 (16 of 16), constrained, sdc, power, macros, gatesim and rtl before the
 kernel stopped the sign-off process at 19 GB, while two trial clean-ups of
-12 GB each ran beside it. The checks it had not reached were run again on
-their own (see the sign-off table in the README). ``make flat-timing`` on
+12 GB each ran beside it. A second run of the checks it had not reached
+passed bench (15 of 15), coverage, LVS, routing and IR (1.03% on VDD, 0.99%
+on VSS), and the mutation check caught 26 of 30 in the all draw with the
+top bench's new admission case (commit f8829bd) and 15 of 20 in the control
+draw. Its DRC on run 15 had covered 455 of its 594 windows when this record
+was written; the DRC of run 14 with the same decap fill passed. ``make flat-timing`` on
 runs 15 and 16 passes: setup +39.4 ps at the slow corner, hold +1.2 ps at
 the fast corner, +1.2 ps across the tile boundary (it was -4.4 ps, on a
 write-data path into a Hi-Z SRAM, and -1.7 ps across the boundary).

@@ -21,10 +21,9 @@ whose routing run 16 keeps).
 **Status: not signed off.** The RTL is frozen (specification, Sizes and
 margins). Both levels are routed, extracted and streamed to GDS. The tile's
 full sign-off run gives **SIGNOFF PASS** (run 16 of `runs/runs.rst`, flow of
-commit 06e6b2f). The top (run 15) passes every sign-off check but two:
+commit 06e6b2f). The top (run 15) passes every sign-off check but one,
 `electrical`, where two wires across a tile end 1 and 8 ps over the slew
-limit, and `mutants`, at 25 of 30 (26 needed). Both are listed in
-`signoff/pending` and below. `make signoff` has not been run end to end from a
+limit (listed in `signoff/pending` and below). `make signoff` has not been run end to end from a
 clean checkout, so the whole design is not signed off.
 
 ## Targets and measured results
@@ -55,10 +54,10 @@ another source. Bench figures are from the same runs.
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, 0 markers | sign-off `routing` |
 | slew, capacitance | Liberty limits | tile passes; top 2 pins over (0.328 and 0.321 ns against 0.32) | sign-off `electrical` |
 | clock skew | port registers within 30 ps of the mean | both levels pass signoff's check (5% of the period) | sign-off `clocks` |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.18%, top 1.03% (VDD), sum 1.23% | sign-off `ir`, `make ir-sum` on run 14 refilled |
-| power | none set | tile 12.7 mW, top 175 mW with tiles | sign-off `power` |
-| DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182, top 594 of 2,970; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
-| mutants | 85% (all), 70% (control) | tile 86.7% / 90%; top 83.3% / 70% | sign-off `mutants` |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.18%, top 1.03% (VDD), sum 1.23% | sign-off `ir` on runs 15 and 16; `make ir-sum` on run 14 refilled (run 15's report was not complete at this commit) |
+| power | none set | tile 12.7 mW, top 175 mW with tiles | sign-off `power` (top: run 14 refilled; run 15 passes) |
+| DRC, LVS | clean | tile clean (run 16, DRC on 37 of 182 windows); top LVS clean on run 15, DRC clean on run 14 refilled with the same decaps (594 of 2,970 windows), its run on run 15 not finished at this commit; LVS by connectivity, as ASAP7 has no deck | sign-off `drc`, `lvs` |
+| mutants | 85% (all), 70% (control) | tile 86.7% / 90%; top 86.7% / 75% | sign-off `mutants` (top: bench of commit f8829bd) |
 | scan chains | within one clock, at most 2,000 flops | 36 chains, 68,615 flops, longest 1,975, each shifts through | `make scan-shift`, runs 15 and 16 |
 | register file | cell count and placed box in each tile | 1,504 cells, 42.6 x 60.2 um, in all eight tiles | `make regfile-report`, run 15 |
 | coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.2% | sign-off `coverage` |
@@ -72,11 +71,10 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   so `repair_design` leaves them. Three attempts on the routed database are
   in the run record; the fix needs the driving buffers placed differently
   before routing.
-- The top's mutation check catches 25 of 30 mutants over all modules (26
-  needed; 14 of 20 in control logic passes). Two survivors are equivalent,
-  one changes only the survivor order that the specification leaves free,
-  and two need states that no run reached (30 context entries in use, a zero
-  reserve margin).
+- The top's mutation check now catches 26 of 30 mutants over all modules.
+  Of the four survivors two are equivalent, one changes only the survivor
+  order that the specification leaves free, and one needs 30 context
+  entries in use in one tile, which no run reaches.
 - `make signoff` has not been run end to end from a clean checkout. The
   top's stages of run 15 from the route ECO on were run by hand with the
   Makefile's commands, on run 14's routed database.
