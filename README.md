@@ -54,9 +54,9 @@ another source. Bench figures are from the same runs.
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, 0 markers | sign-off `routing` |
 | slew, capacitance | Liberty limits | tile passes; top 2 pins over (0.328 and 0.321 ns against 0.32) | sign-off `electrical` |
 | clock skew | port registers within 30 ps of the mean | both levels pass signoff's check (5% of the period) | sign-off `clocks` |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.18%, top 1.03% (VDD), sum 1.23% | sign-off `ir` on runs 15 and 16; `make ir-sum` on run 14 refilled (run 15's report was not complete at this commit) |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.18%, top 1.03% (VDD), sum 1.20% | sign-off `ir` and `scripts/ir_sum.py` on runs 15 and 16 |
 | power | none set | tile 12.7 mW, top 175 mW with tiles | sign-off `power` (top: run 14 refilled; run 15 passes) |
-| DRC, LVS | clean | tile clean (run 16, DRC on 37 of 182 windows); top LVS clean on run 15, DRC clean on run 14 refilled with the same decaps (594 of 2,970 windows), its run on run 15 not finished at this commit; LVS by connectivity, as ASAP7 has no deck | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182 on run 16, top 594 of 2,970 on run 15; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
 | mutants | 85% (all), 70% (control) | tile 86.7% / 90%; top 86.7% / 75% | sign-off `mutants` (top: bench of commit f8829bd) |
 | scan chains | within one clock, at most 2,000 flops | 36 chains, 68,615 flops, longest 1,975, each shifts through | `make scan-shift`, runs 15 and 16 |
 | register file | cell count and placed box in each tile | 1,504 cells, 42.6 x 60.2 um, in all eight tiles | `make regfile-report`, run 15 |
