@@ -39,7 +39,7 @@ define stage
 endef
 
 .PHONY: model-check tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
-	route-tile groute-tile droute-tile eco-route-tile finish-tile eco-route-top route-fix-top groute-top droute-top finish-top route-top \
+	route-tile groute-tile droute-tile eco-route-tile finish-tile abstract-top handoff eco-route-top route-fix-top groute-top droute-top finish-top route-top \
 	synth-top floorplan-top place-top clock-top images early check-floorplan ci clean FORCE
 
 all: place-tile place-top
@@ -171,6 +171,27 @@ finish-top: route-fix-top finish-tile
 	    -rd lefs="$(TOP_LEFS)" -rd streams="$(CELL_GDS) $(TILE)/final.gds" -rd empty='fakeram_.*' -rd result=$(TOP)/final.gds > $(TOP)/gds.log 2>&1)
 
 route-top: groute-top droute-top
+
+# Timing views of the routed top, one corner to a session, as for the tile
+abstract-top: finish-top
+	$(call stage,$(TOP)/abstract.stamp,$(TOP)/finish.stamp $(OPEN) flow/lib/abstract.tcl $(TOP_SDC),\
+	  for corner in slow typical fast; do \
+	    CORNER=$$corner LEVEL=kratie_ccu $(OPENROAD) flow/lib/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 || exit 1; \
+	  done)
+
+# hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+HANDOFF_SDC = $(call stage,build/$(1)/handoff_sdc.stamp,build/$(1)/finish.stamp $(OPEN) flow/lib/handoff_sdc.tcl constraints/$(1)/$(1).sdc,\
+	  for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode LEVEL=$(1) $(OPENROAD) flow/lib/handoff_sdc.tcl > build/$(1)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
+	  done)
+
+handoff: abstract-tile abstract-top
+	$(call HANDOFF_SDC,ccu_tile)
+	$(call HANDOFF_SDC,kratie_ccu)
+	for level in ccu_tile kratie_ccu; do \
+	  rm -rf build/handoff/$$level && mkdir -p build/handoff/$$level && \
+	  cp build/$$level/final.gds build/$$level/final.spef build/$$level/views/* build/handoff/$$level/ || exit 1; \
+	done
 
 # pictures
 TOP_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(abspath $(TILE)/views/ccu_tile.lef)

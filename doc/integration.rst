@@ -61,3 +61,26 @@ Power
 The macro's supplies are ``VDD`` and ``VSS`` on M8 and M9 straps, fed at a
 50 um pitch in both directions. Tiles use M1 to M6 and the top's signals M1
 to M7.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels in ``build/handoff``.
+
+=============================== ==============================================
+file                            contents
+=============================== ==============================================
+``LEVEL.v``                     netlist of the routed level
+``LEVEL.lef``                   abstract, with the pins and the occupied layers
+``LEVEL_slow.lib``,             timing views at SS, TT and FF, each written in
+``LEVEL_typical.lib``,          a session of its own with the extracted wires
+``LEVEL_fast.lib``
+``LEVEL_func.sdc``,             constraints of each mode, with the port
+``LEVEL_shift.sdc``             budgets' reference registers resolved
+``final.spef``, ``final.gds``   extracted wires and layout
+=============================== ==============================================
+
+Every input pin of a timing view carries a 320 ps ``max_transition``, the
+kit cells' own limit, because the views would otherwise leave the nets that
+drive the pins unchecked. The views carry no driving cell on their inputs.
+

@@ -566,14 +566,18 @@ the slow corner, the tile pins at 446 to 447 ps against a target of
 
 The groups are balanced on placement estimates, and once routed the groups
 that took the most delay buffers come out late. After routing, a port
-register more than 35 ps after the port registers' mean (at the slow corner,
+register more than 25 ps after the port registers' mean (at the slow corner,
 with the OCV derate) is moved to a branch buffer of its own, fed from the
 latest buffer on its own path that leaves room for it, never across a clock
 gate, and through a trunk buffer where three or more leaves would branch
 from one buffer. A register or clock-gate pin whose edge is slower than
-50 ps at the slow corner is moved to a buffer beside it on the same net. In
-run 15 this took 7 buffers and brought every port register within
-sign-off's 62.5 ps of the mean.
+50 ps at the slow corner is moved to a buffer beside it on the same net. The
+port registers include the first stages of the ``rst_n`` and ``presetn``
+synchronizers, since sign-off measures them too, and the 5 ps under the
+30 ps rule are left for the wires of the new buffers. In run 15 a 35 ps
+threshold without the synchronizers took 7 buffers and brought every port
+register within sign-off's 62.5 ps of the mean, but the ``presetn``
+synchronizer of run 20 stayed 37.7 ps away.
 
 APB registers
 -------------

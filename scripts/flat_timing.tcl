@@ -126,6 +126,49 @@ if {$top_spef ne "none" && $tile_spef ne "none"} {
 set boundary [get_pins -of_objects $tiles]
 set failures 0
 set figures {}
+
+# Slew and capacitance at both corners against the cells' own limits. Only
+# here do the top's nets into a tile meet the loads behind its pins.
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "electrical: $slew_misses slew and $capacitance_misses capacitance misses"
+if {$slew_misses || $capacitance_misses} {
+  report_check_types -max_slew -max_capacitance -violators
+  incr failures
+}
+
+# The SRAMs' Liberty gives their inputs only the library's
+# default_max_transition, which STA does not apply to a pin, so the limit
+# is read from each file and held here.
+foreach lib $sram_libs {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {cell *\( *"?(\w+)"? *\)} $text -> master]
+      || ![regexp {time_unit *: *"1ns"} $text]
+      || ![regexp {default_max_transition *: *([0-9.]+)} $text -> limit]} {
+    fail "cannot read the cell, ns unit and default_max_transition of $lib"
+  }
+  dict set sram_slew_limit $master [expr {$limit * 1000.0}]
+}
+set sram_pins 0
+foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+  set limit [dict get $sram_slew_limit [get_property $sram ref_name]]
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    incr sram_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      puts [format "SRAM input %s: slew %.1f ps over %.0f" [get_full_name $pin] $slew $limit]
+      incr slew_misses
+      incr failures
+    }
+  }
+}
+if {$sram_pins == 0} {
+  fail "no SRAM input pins found"
+}
+lappend figures "$slew_misses slew and $capacitance_misses capacitance misses"
+
 foreach {check corner side} {setup slow max hold fast min} {
   set overall [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
   set paths [find_timing_paths -through $boundary -path_delay $side -scenes $corner \

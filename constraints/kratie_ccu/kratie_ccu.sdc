@@ -60,7 +60,11 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with no driving cell, since
+# write_timing_model would add the clock driver's delay into every arc.
+if {![info exists ::abstract_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets

@@ -76,9 +76,10 @@ if {$clock_eco_stage eq "route"} {
     dict set clk_pins [get_full_name $pin] 1
   }
   set port_pins [dict create]
-  # Scan and reset inputs reach every register and carry no budget.
+  # Scan inputs reach every register and carry no budget. The reset inputs
+  # count, since sign-off measures their synchronizers' first stages too.
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    if {[string match scan_* [get_full_name $port]] || [get_full_name $port] in {rst_n presetn}} {
+    if {[string match scan_* [get_full_name $port]]} {
       continue
     }
     if {[get_property $port direction] eq "input"} {
@@ -99,6 +100,9 @@ if {$clock_eco_stage eq "route"} {
   }
   set port_mean [expr {$port_mean / [dict size $port_pins]}]
   puts [format "clock eco: %d port registers of clk, mean arrival %.1f ps at the slow corner" [dict size $port_pins] $port_mean]
+  set port_arrivals [lsort -real [lmap pin [dict values $port_pins] {slow_arrival $pin}]]
+  puts [format "clock eco: port registers from %+.1f to %+.1f ps of the mean" \
+    [expr {[lindex $port_arrivals 0] - $port_mean}] [expr {[lindex $port_arrivals end] - $port_mean}]]
 
   # Buffers up a clock pin's path, with their output arrival, up to the first
   # clock gate, so that a branch taken from one keeps the pin's gating.
@@ -126,12 +130,13 @@ if {$clock_eco_stage eq "route"} {
     return $buffers
   }
 
-  # A late port register gets a branch of its own from the latest buffer up
-  # its path that leaves 25 ps for the branch and its wire. The late
-  # registers of one leaf net share a branch.
+  # A port register more than 25 ps late gets a branch of its own from the
+  # latest buffer up its path that leaves 25 ps for the branch and its wire.
+  # The late registers of one leaf net share a branch. The 5 ps under the
+  # specification's 30 ps are for the wires of the ECO's own buffers.
   set late [dict create]
   dict for {name pin} $port_pins {
-    if {[slow_arrival $pin] - $port_mean > 35.0} {
+    if {[slow_arrival $pin] - $port_mean > 25.0} {
       dict lappend late [[[odb_iterm $pin] getNet] getName] $pin
     }
   }

@@ -64,12 +64,12 @@ foreach pin $end_pins {
     lappend hold_ends [list [get_full_name $pin] $hold_slack [get_property $pin slack_max]]
   }
 }
-# Slew: loads over the bound, by net. The tile's and SRAMs' pins are left
-# out: their timing views give no slew limit.
+# Slew: loads over the bound, by net. The SRAMs' pins are left out: their
+# views give no pin limit.
 set slow_loads [dict create]
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   if {[get_property $pin slew_max] > $slew_bound
-      && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ni $sram_masters} {
     dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
