@@ -80,7 +80,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=power_on",
-      "+test=tiles"
+      "+test=tiles",
+      "+test=occupancy"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1007,6 +1007,49 @@ def case_admission():
         start, start + window, sorted(set(lost)))
 
 
+# Two chains hold the tile as its oldest instances while the full tree behind
+# them waits with its root untested, so the younger walks take the whole
+# headroom first. When the chains end the full tree takes its reserve on top,
+# and every tile holds 31 of its 32 entries. The second chain must reach each
+# tile two slot periods after the first, not one, and the dropped descriptors
+# between the two rounds give the feeder that gap.
+OCCUPANCY_ROUNDS = [
+    chain_shape(4), (LEAF, chain_shape(4)), full_shape(5), (full_shape(2),) * 4, full_shape(5), full_shape(5),
+]
+OCCUPANCY_GAP = 6
+
+
+def case_occupancy():
+    """Walks that fill every tile's context file to its last entries."""
+    views = camera_views(True, 3)
+    case = Case("occupancy", views, 8, 0x0C80)
+    rng = case.rng
+    hiz = pyramid(rng, [(0, 0, 15, 15, 100)])
+    shapes = ShapeRecords(0, (0, 0, 18750), (-18000, -4875, 30000), 0xD0000000)
+    roots = [shapes.root(shape) for shape in OCCUPANCY_ROUNDS]
+    half0 = shapes.records()
+    half1 = []
+    for word in half0:
+        node = cm.unpack_node(word)
+        if node.child_count:
+            node = dataclasses.replace(node, first_child=node.first_child | 512)
+        half1.append(cm.pack_node(node))
+    case.start(hiz)
+    case.load(0, half0)
+    case.load(512, half1)
+    case.idle()
+    for round_number, root in enumerate(roots):
+        if round_number == 1:
+            for _ in range(OCCUPANCY_GAP):
+                case.descriptor(rng.getrandbits(126))
+        for tile in range(TILES):
+            number = TILES * round_number + tile
+            case.instance(cm.Instance(rng.randint(-200, 200), rng.randint(-200, 200), rng.randint(-200, 200),
+                                      4, 1, root + 512 * (number % 2), 0xC000 + number))
+    case.finish()
+    return case, ""
+
+
 def all_cases():
     return [
         case_workload(),
@@ -1028,6 +1071,7 @@ def all_cases():
         case_tiles(),
         case_full_trees(),
         case_admission(),
+        case_occupancy(),
     ]
 
 

@@ -957,6 +957,13 @@ module kratie_ccu_tb;
     join
   endtask
 
+  // Every tile holds 31 of its 32 context entries at its peak
+  task automatic test_occupancy();
+    u_lch.delay_min = 1;
+    u_lch.delay_max = 4;
+    run_case("occupancy");
+  endtask
+
   task automatic test_launcher();
     // slow credits
     u_lch.delay_min = 10;
@@ -1222,6 +1229,7 @@ module kratie_ccu_tb;
       "apb_reset": test_apb_reset();
       "power_on": test_power_on();
       "tiles": test_tiles();
+      "occupancy": test_occupancy();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
