@@ -171,4 +171,12 @@ plane write while running          ``apb_pslverr``, nothing written.
 ``lch_credit`` during a core reset Counted.
 two descriptors, one cycle         Impossible at one port; the queue takes one
                                    per cycle.
+runs of several instances, one     Issued by the scheduling rules of the
+tile                               specification. Their order is free where
+                                   the rules leave it open (two untested
+                                   roots at once, the cycle in which a root
+                                   arrives, survivor back-pressure), so
+                                   ``PERF_BYPASS_HITS`` is a count of the
+                                   design's own order and the record order
+                                   is free, but the set of records is not.
 ================================== =============================================

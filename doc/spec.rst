@@ -577,7 +577,9 @@ synchronizers, since sign-off measures them too, and the 5 ps under the
 30 ps rule are left for the wires of the new buffers. In run 15 a 35 ps
 threshold without the synchronizers took 7 buffers and brought every port
 register within sign-off's 62.5 ps of the mean, but the ``presetn``
-synchronizer of run 20 stayed 37.7 ps away.
+synchronizer of run 20 stayed 37.7 ps away. In run 22 the present rule
+took 3 buffers, and the worst port register at sign-off was one 32.3 ps
+early, which a branch cannot mend, so the 30 ps is still missed by 2.3 ps.
 
 APB registers
 -------------

@@ -57,13 +57,24 @@ again before the commit named.
 20  kratie_ccu c440ac0   route fix,     +109.7    0        +20.6 / +12.4 0        0     SIGNOFF PASS; 498,651
                          extracted                                                       with fill, 52.7%; run 19
                                                                                          and 4 buffers
+21  ccu_tile   0e4baf0   clean rebuild  +33.8     0        +17.6 / +5.4  0        0     make signoff in a fresh
+                         to GDS                                                          clone; SIGNOFF PASS,
+                                                                                         figures equal to run 16
+21  kratie_ccu 0e4baf0   clean rebuild  +109.7    0        +20.6 / +12.4 0        0     498,651, equal to run 20;
+                         to GDS                                                          sign-off stopped for
+                                                                                         memory, run again alone
+22  kratie_ccu df57e99   route fix,     +58.4     0        +13.9 / +14.4 0        0     SIGNOFF PASS on views with
+                         extracted                                                       pin slew limits; 500,143
+                                                                                         with fill, 52.8%; flat
+                                                                                         timing: 1 slew miss
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
 tree (runs 9, 11 and 13), routing and the routed-database ECO (runs 10 to 12 and 14),
 first sign-off of the tile (runs 10 and 12), first sign-off of the top
 (run 14), decap fill and the top's routed clock ECO (runs 15 and 16), the
-top's slew margin, the route fix and a clean rebuild (runs 17 to 20).
+top's slew margin, the route fix and a clean rebuild (runs 17 to 20), tile
+pin limits and a full clean rebuild (runs 21 and 22).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's

@@ -19,16 +19,16 @@ ccu_tile,wire_length_um,309387
 kratie_ccu,bench_bypass_hits,4635
 kratie_ccu,bench_hiz_round_trip_cycles,6
 kratie_ccu,bench_node_tests_per_kcycle,1000
-kratie_ccu,cell_area_um2,5127.06
+kratie_ccu,cell_area_um2,5186.38
 kratie_ccu,core_area_um2,288734
 kratie_ccu,die_area_um2,293395
 kratie_ccu,excepted_endpoints,1289
 kratie_ccu,exceptions,9
-kratie_ccu,hold_slack_ns,0.007826
+kratie_ccu,hold_slack_ns,0.012634
 kratie_ccu,max_delays_ns,16.25
 kratie_ccu,period_ns,1.25
-kratie_ccu,power_mw,175.446
-kratie_ccu,setup_slack_ns,0.102077
+kratie_ccu,power_mw,174.191
+kratie_ccu,setup_slack_ns,0.028584
 kratie_ccu,synth_cells,17303
 kratie_ccu,timed_endpoints,29234
-kratie_ccu,wire_length_um,909270
+kratie_ccu,wire_length_um,912190
