@@ -24,7 +24,7 @@ top sign-off                       stopped 02:28 15 min
 own checks                         03:00         32 min
 ================================== ============= ========
 
-The run repeated runs 16 and 20. The tile's sign-off gave SIGNOFF PASS
+The run gave the figures of runs 16 and 20. The tile's sign-off gave SIGNOFF PASS
 with ``record`` comparing all 19 of its figures equal to run 16's. The
 top's route fix added the same 2 slew and 2 hold buffers as in run 20, and
 flat timing gave run 20's figures to the tenth of a picosecond (setup
@@ -56,8 +56,8 @@ Slew limit on the tile's pins (commit 284ec1d)
 ``write_timing_model`` writes no ``max_transition`` on a view's pins, and
 OpenSTA does not apply a library's ``default_max_transition`` to a pin. So
 neither the top's repair nor sign-off checked the nets into a tile. Flat
-timing with the new slew check, run on run 21's layout (which equals run
-20's), shows what that left::
+timing with the new slew check, run on run 21's layout (whose flow figures equal
+run 20's), shows what that left::
 
     electrical: 455 slew and 0 capacitance misses
     g_tile[3].u_tile/hold11348/A          320.00 1525.85 -1205.85 (VIOLATED)
