@@ -85,3 +85,8 @@ mutation check at the time.
 CI was run again at commit e186d3b in a fresh clone with an empty build
 folder and an empty HOME (``bash .ci/run``, ``CI=true``): exit 0 after 38
 minutes, beside a sign-off run of the top.
+
+CI was run at commit 4f65c16 in a fresh clone with an empty build folder
+and an empty HOME (``bash .ci/run``, ``CI=true``): exit 0 after 32
+minutes, beside the clean rebuild's top sign-off, which the kernel stopped
+for memory during it (run 21).
