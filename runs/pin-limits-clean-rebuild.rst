@@ -48,7 +48,18 @@ minutes, in the same check, while CI ran its mutation check beside it::
     anon-rss:20839260kB
 
 The top's sign-off needs about 21 GB at its power check, so it must run
-with nothing large beside it on this 47 GB machine.
+with nothing large beside it on this 47 GB machine. Run a third time,
+alone (03:54 to 04:49), it passed, with ``record`` comparing its figures
+equal to run 20's, and ``make ir-sum`` passed after it::
+
+    PASS  drc          3 of 3 items passed, 2999 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kratie_ccu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS ir_sum: worst rail VDD drops 1.206% of the supply over both levels (at most 3%)
+
+So every level of the clean checkout is signed off by the command, and its
+own checks pass (flat timing by that commit's script, which had no slew
+check yet), though not in one uninterrupted ``make signoff``.
 
 Slew limit on the tile's pins (commit 284ec1d)
 ----------------------------------------------

@@ -61,8 +61,9 @@ again before the commit named.
                          to GDS                                                          clone; SIGNOFF PASS,
                                                                                          figures equal to run 16
 21  kratie_ccu 0e4baf0   clean rebuild  +109.7    0        +20.6 / +12.4 0        0     498,651, equal to run 20;
-                         to GDS                                                          sign-off stopped for
-                                                                                         memory, run again alone
+                         to GDS                                                          SIGNOFF PASS when run
+                                                                                         alone, figures equal to
+                                                                                         run 20
 22  kratie_ccu df57e99   route fix,     +58.4     0        +13.9 / +14.4 0        0     SIGNOFF PASS on views with
                          extracted                                                       pin slew limits; 500,143
                                                                                          with fill, 52.8%; flat

@@ -22,12 +22,11 @@ end from a clean checkout; flat timing misses one slew limit by 8 ps (see
 open items).** The RTL is frozen (specification, Sizes and margins).
 `make signoff` in a fresh clone at commit 0e4baf0 (run 21 of
 `runs/runs.rst`) rebuilt both levels to GDS with the figures of runs 16 and 20:
-the tile's sign-off gave **SIGNOFF PASS**, the top's sign-off step was
-stopped by the kernel for memory while other jobs shared the machine, and
-so was its first repeat on the same build, which CI's mutation check
-shared the machine with; the clean rebuild's top therefore has no
-sign-off verdict of its own yet (run 20, whose figures it repeats, has
-one). Since then the
+the tile's sign-off gave **SIGNOFF PASS**. The top's sign-off step was
+stopped twice by the kernel for memory while other jobs shared the
+machine, and run a third time alone on the same build it gave **SIGNOFF
+PASS** (30 checks, its 18 recorded figures equal to run 20's); with it the
+project's own checks all passed. Since then the
 tile's views give every input pin a 320 ps slew limit, which run 20 broke
 on 455 pins unseen, and the top was rebuilt on them (run 22, commit
 df57e99): its full run with `--record` gives **SIGNOFF PASS** (29 checks).
