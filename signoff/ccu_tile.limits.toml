@@ -21,3 +21,9 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0
+
+# outline fixed at RTL freeze: 125.176 x 137.110 um
+[[goal]]
+figure = "die_area_um2"
+min = 17100
+max = 17200

@@ -98,3 +98,9 @@ max = 7
 [[goal]]
 figure = "bench_bypass_hits"
 min = 1
+
+# outline fixed at RTL freeze: 535.032 x 548.370 um
+[[goal]]
+figure = "die_area_um2"
+min = 293000
+max = 293800
