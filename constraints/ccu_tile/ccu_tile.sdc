@@ -38,7 +38,11 @@ set_timing_derate -late -net_delay 1.05
 if {![info exists ::abstract_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# Each output is loaded with the top's longest boundary net, 118 um and
+# 29.5 fF of wire at the slow corner in run 22, rounded up. The views limit
+# every output pin to the same load, so the top buffers a longer net.
+set ::output_load 32
+set_load $::output_load [all_outputs]
 
 # port budgets
 # Every tile port is registered inside the tile, and the top places an

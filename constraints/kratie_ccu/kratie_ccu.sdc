@@ -65,7 +65,9 @@ set_timing_derate -late -cell_delay 1.10 $srams
 if {![info exists ::abstract_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# The views limit every output pin to this load.
+set ::output_load 10
+set_load $::output_load [all_outputs]
 
 # port budgets
 source /opt/signoff/sdc.tcl

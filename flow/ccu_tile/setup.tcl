@@ -36,4 +36,7 @@ set sync_first_stage_pattern {*.meta*}
 
 # placement
 set place_density 0.62
+# Every output drives up to the top's longest boundary net (the
+# constraints' output load), so each gets a BUFx4f at its pin.
+set output_buffer BUFx4f_ASAP7_75t_L
 set place_routability 1

@@ -22,13 +22,25 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view
 set channel [open $view]
 set text [read $channel]
 close $channel
-if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-  error "abstract: $view is not in ps"
+if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp {capacitive_load_unit\s*\(1,\s*fF\)} $text]} {
+  error "abstract: $view is not in ps and fF"
 }
 set limited [regsub -all {\n( *)direction : input;\n} $text "\n\\1direction : input;\n\\1max_transition : 320;\n" text]
 if {$limited == 0} {
   error "abstract: no input pin in $view"
 }
+
+# Output pin load limit
+# Nor does it limit the outputs' load. Each output pin gets the load that
+# the level's constraints time it with, so the parent buffers a longer net.
+if {![info exists ::output_load]} {
+  error "abstract: the constraints set no ::output_load"
+}
+set limited [regsub -all {\n( *)direction : output;\n} $text "\n\\1direction : output;\n\\1max_capacitance : $::output_load;\n" text]
+if {$limited == 0} {
+  error "abstract: no output pin in $view"
+}
+puts "abstract: max_capacitance $::output_load fF on $limited output pin and bus groups of $view"
 set channel [open $view w]
 puts -nonewline $channel $text
 close $channel
