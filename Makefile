@@ -40,7 +40,7 @@ endef
 
 .PHONY: model-check tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
 	route-tile groute-tile droute-tile eco-route-tile finish-tile abstract-top handoff eco-route-top route-fix-top groute-top droute-top finish-top route-top \
-	synth-top floorplan-top place-top clock-top images early check-floorplan ci clean FORCE
+	synth-top floorplan-top place-top clock-top images regfile-picture early check-floorplan ci clean FORCE
 
 all: place-tile place-top
 
@@ -199,6 +199,11 @@ TOP_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x6
 images:
 	klayout -zz -r flow/lib/image.py -rd layout=$(TILE)/place.def -rd lefs="$(CELL_LEFS)" -rd picture=$(TILE)/place.png
 	klayout -zz -r flow/lib/image.py -rd layout=$(TOP)/place.def -rd lefs="$(TOP_LEFS)" -rd picture=$(TOP)/place.png
+
+# Register file and plane lanes on the tile's global route congestion
+regfile-picture: regfile-report
+	$(OPENROAD) -threads 2 scripts/regfile_picture.tcl 2>&1 | tee build/checks/regfile_picture.log | tail -6
+	klayout -zz -r scripts/regfile_picture.py -rd shapes=build/checks/regfile_picture.txt -rd picture=build/checks/regfile.png
 
 # checks
 # CI does not place the top, so its early run reads the netlist unless

@@ -2,7 +2,8 @@
 # every tile instance of the top. Run from the repository as:
 #   openroad -exit -no_init -threads 2 scripts/regfile_report.tcl
 # REGFILE_TILE_DB and REGFILE_TOP_DB name other databases than the final
-# ones, REGFILE_PREFIX another instance name of the file.
+# ones, REGFILE_PREFIX another instance name of the file. The counted cells
+# are listed in REGFILE_CELLS.
 
 proc argument {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -19,6 +20,7 @@ proc fail {message} {
 set tile_db [argument REGFILE_TILE_DB build/ccu_tile/final.odb]
 set top_db [argument REGFILE_TOP_DB build/kratie_ccu/final.odb]
 set prefix [argument REGFILE_PREFIX u_ctx_rf]
+set cell_list [argument REGFILE_CELLS build/checks/regfile_cells.txt]
 foreach file [list $tile_db $top_db] {
   if {![file readable $file]} {
     fail "no database $file"
@@ -108,8 +110,13 @@ foreach inst [$block getInsts] {
 if {![llength $storage] || ![llength $gates]} {
   fail "[llength $storage] storage flops and [llength $gates] clock gates named $prefix.* in $tile_db"
 }
-foreach inst [concat $storage $gates] {
+foreach inst $storage {
   set member([$inst getName]) $inst
+  set kind([$inst getName]) storage
+}
+foreach inst $gates {
+  set member([$inst getName]) $inst
+  set kind([$inst getName]) gate
 }
 
 # read and bypass paths: forward from the storage outputs to the edge or a
@@ -166,6 +173,7 @@ if {![array size read]} {
 set scan_buffers [expr {[array size forward] - [array size read]}]
 foreach {name inst} [array get read] {
   set member($name) $inst
+  set kind($name) read
 }
 
 # gated clock buffers between the file's clock gates and its flops
@@ -181,6 +189,7 @@ while {[llength $queue]} {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && ![register $load] && ![info exists member([$load getName])]} {
       set member([$load getName]) $load
+      set kind([$load getName]) clock
       incr clock_buffers
       lappend queue $load
     }
@@ -215,6 +224,7 @@ while {[llength $queue]} {
     }
     if {[exclusive $net]} {
       set member([$source getName]) $source
+      set kind([$source getName]) side
       incr side
       lappend queue [$source getName]
     }
@@ -241,12 +251,16 @@ set die [$block getDieArea]
 set cells 0
 set area 0.0
 set unplaced {}
+set list [open $cell_list w]
 foreach {name inst} [array get member] {
   if {![$inst isPlaced]} {
     lappend unplaced $name
     continue
   }
   set box [$inst getBBox]
+  puts $list [format "%s %s %.3f %.3f %.3f %.3f" $kind($name) $name \
+    [expr {([$box xMin] - [$die xMin]) / $units}] [expr {([$box yMin] - [$die yMin]) / $units}] \
+    [expr {([$box xMax] - [$die xMin]) / $units}] [expr {([$box yMax] - [$die yMin]) / $units}]]
   if {$cells == 0} {
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
   } else {
@@ -259,6 +273,7 @@ foreach {name inst} [array get member] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
   incr cells
 }
+close $list
 if {[llength $unplaced]} {
   fail "[llength $unplaced] cells of the file are not placed, such as [lindex $unplaced 0]"
 }
