@@ -328,6 +328,80 @@ The newest run is found by a 16-bit creation stamp per run, compared modulo
 2^16. Six-level walks keep two live stamps far closer than 2^15. Entries are thus consumed only at root admission and
 at an issue that reserves a new entry.
 
+In the routed tile (tile run 21, placed in the top of top run 22) the file
+is 7,303 cells. Synthesis flattens the tile, so only the storage flops and
+clock gates keep the ``u_ctx_rf`` name, and ``make regfile-report`` finds
+the rest in the netlist. It follows the storage flops' outputs forward
+through logic to the read outputs (``rd_data``, ``rd_bypass``) or to the
+reading units' input flops (the plane test's mask flops ``inside_q`` and
+``live_q``, the issue flops). From
+every cell found it then goes back through logic to the write and read
+ports, and takes a cell only when all its loads are in the file. A net that
+keeps an RTL name from outside the file (``rd_data``, ``wr1_data``,
+``issue_entry``) ends the trace.
+
+=================================================== =======
+part                                                cells
+=================================================== =======
+storage flops (45 stored bits x 32 entries)         1,440
+clock gates                                         64
+buffers of the gated clocks                         376
+read and bypass paths                               1,564
+write data, write and read decode, bypass compare   3,859
+total                                               7,303
+=================================================== =======
+
+Left out are 53 cells whose outputs also reach the scheduler, the result
+buffer or the survivor compaction (buffers and a few enable gates), and the
+1,278 hold buffers on the scan path between the file's flops. Without its
+clock buffers the file is 6,927 cells, close to the 7,373 of the first
+synthesis, which kept the hierarchy.
+
+The cells cover 1,132 um2. Their box runs from (58.64, 3.78) to
+(101.47, 76.41) um of the tile, 42.82 x 72.63 um or 18% of the tile. Below
+14.0 um it holds only two fan-out buffers of the write data (on
+``root[53]`` and ``late_first_child[4]``). In the top the box is at:
+
+====== ====== ======================== ===================================
+tile   orient origin (um)              register file box (um)
+====== ====== ======================== ===================================
+0      R0     (2.160, 409.050)         (60.80, 412.83) to (103.63, 485.46)
+1      R0     (137.376, 409.050)       (196.02, 412.83) to (238.84, 485.46)
+2      R0     (272.448, 409.050)       (331.09, 412.83) to (373.91, 485.46)
+3      R0     (407.664, 409.050)       (466.31, 412.83) to (509.13, 485.46)
+4      MX     (2.160, 2.160)           (60.80, 62.86) to (103.63, 135.49)
+5      MX     (137.376, 2.160)         (196.02, 62.86) to (238.84, 135.49)
+6      MX     (272.448, 2.160)         (331.09, 62.86) to (373.91, 135.49)
+7      MX     (407.664, 2.160)         (466.31, 62.86) to (509.13, 135.49)
+====== ====== ======================== ===================================
+
+The placer puts the four plane lanes (18,329 cells) west of the file, so
+only 157 lane cells are in the file's box. Trimmed by 2% of their cells on
+each side, the lanes span (16.1, 20.9) to (68.9, 132.7) um and meet the
+file's box in a strip 10.3 um wide. Global route has no overflow. Per gcell
+we take the busier direction's usage over its capacity. The router counts
+its 25% derating and the blockages as used, so an empty gcell reads about
+25%:
+
+=================== ====== =============== =====================
+region              mean   90th percentile gcells at 80% or more
+=================== ====== =============== =====================
+tile                56%    72%             3.7%
+register file box   64%    79%             7.8%
+lanes, trimmed      55%    70%             2.0%
+strip of both       61%    75%             4.8%
+=================== ====== =============== =====================
+
+Congestion is thus highest in the file's own box, and the lanes sit beside
+it rather than under it.
+``make regfile-picture`` draws both on the congestion map
+(``runs/ccu_tile_regfile.png``). The file's cells are drawn where the final
+database has them, the other cells and the congestion come from the global
+route database. In the picture the file is red and the lanes blue, the
+black box is the file's and the purple one the lanes'. The congestion map
+averages 4 x 4 gcells, in steps of 10% from dark blue (under 50%) through
+green and yellow to red (90% or more).
+
 Scheduling and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

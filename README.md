@@ -66,7 +66,7 @@ are from the same runs.
 | DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182 on run 16, top on run 22; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
 | mutants | 85% (all), 70% (control) | tile 86.7% / 90%; top 86.7% / 75% | sign-off `mutants`, runs 16 and 22 |
 | scan chains | within one clock, at most 2,000 flops | 36 chains, 68,615 flops, longest 1,975, each shifts through | `make scan-shift`, runs 21 and 22 |
-| register file | cell count and placed box in each tile | 1,504 cells, 42.6 x 60.2 um, in all eight tiles | `make regfile-report`, run 22 |
+| register file | cell count and placed box in each tile | 7,303 cells with the read, bypass and write logic; box 42.8 x 72.6 um from (58.6, 3.8) um of the tile, placed in all eight tiles; global route has no overflow there (`runs/ccu_tile_regfile.png`) | `make regfile-report`, tile run 21, top run 22 |
 | coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.5% | sign-off `coverage`, runs 16 and 22 |
 
 ## Open items
@@ -127,9 +127,10 @@ utilization and channels. `make handoff` writes the hand-off views of
 both levels (GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC
 of each mode) to `build/handoff`. Other targets:
 `make place-tile`, `make place-top`, `make early`, `make check-floorplan`,
-`make images`, `make model-check` (the reference model's unit tests and the
-occupancy check) and `make tile-entries` (the tile bench's full-tree case at 24
-and 40 context entries).
+`make images`, `make regfile-picture` (the register file and the plane
+lanes on the tile's global route congestion), `make model-check` (the
+reference model's unit tests and the occupancy check) and `make tile-entries`
+(the tile bench's full-tree case at 24 and 40 context entries).
 
 ## Layout of the repository
 
