@@ -251,6 +251,7 @@ set die [$block getDieArea]
 set cells 0
 set area 0.0
 set unplaced {}
+file mkdir [file dirname $cell_list]
 set list [open $cell_list w]
 foreach {name inst} [array get member] {
   if {![$inst isPlaced]} {
