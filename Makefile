@@ -269,15 +269,25 @@ own-checks:
 	exit $$status
 
 # Rebuild both levels to GDS, sign off each and run the own checks. The
-# tile's run must pass before the top's level check can.
-signoff: finish-top abstract-tile
-	$(SIGNOFF) run signoff/ccu_tile.toml; \
-	tile=$$?; \
-	$(SIGNOFF) run signoff/kratie_ccu.toml; \
+# tile's sign-off runs beside the top's flow; the top's needs the tile's
+# report, and runs alone, since it takes about 21 GB. SIGNOFF_FLAGS can add
+# --record.
+SIGNOFF_FLAGS :=
+.PHONY: signoff-tile signoff-top
+signoff-tile: abstract-tile
+	$(SIGNOFF) run signoff/ccu_tile.toml $(SIGNOFF_FLAGS)
+
+signoff-top: finish-top
+	$(SIGNOFF) run signoff/kratie_ccu.toml $(SIGNOFF_FLAGS)
+
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-tile finish-top; \
+	first=$$?; \
+	$(MAKE) --no-print-directory signoff-top; \
 	top=$$?; \
 	$(MAKE) --no-print-directory own-checks; \
 	checks=$$?; \
-	test $$tile -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+	test $$first -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(TILE) $(TOP)
