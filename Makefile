@@ -185,13 +185,35 @@ HANDOFF_SDC = $(call stage,build/$(1)/handoff_sdc.stamp,build/$(1)/finish.stamp 
 	    SIGNOFF_MODE=$$mode LEVEL=$(1) $(OPENROAD) flow/lib/handoff_sdc.tcl > build/$(1)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
 	  done)
 
+# Each level's views, GDS and SPEF, and beside them the register-file
+# report and the own checks' result lines from build/checks. A file that is
+# missing or empty stops it.
+HANDOFF_FILES = final.gds final.spef views/$(1).v views/$(1).lef \
+	$(foreach corner,slow typical fast,views/$(1)_$(corner).lib) $(foreach mode,func shift,views/$(1)_$(mode).sdc)
+OWN_CHECK_LOGS := scan_shift_tile scan_shift_top reset_rtl reset_netlist flat_timing ir_sum regfile_report \
+	vt_mix_ccu_tile vt_mix_kratie_ccu
+
 handoff: abstract-tile abstract-top
 	$(call HANDOFF_SDC,ccu_tile)
 	$(call HANDOFF_SDC,kratie_ccu)
+	rm -rf build/handoff
 	for level in ccu_tile kratie_ccu; do \
-	  rm -rf build/handoff/$$level && mkdir -p build/handoff/$$level && \
-	  cp build/$$level/final.gds build/$$level/final.spef build/$$level/views/* build/handoff/$$level/ || exit 1; \
+	  mkdir -p build/handoff/$$level && \
+	  for file in $(call HANDOFF_FILES,$${level}); do \
+	    test -s build/$$level/$$file || { echo "handoff: build/$$level/$$file is missing or empty"; exit 1; }; \
+	    cp build/$$level/$$file build/handoff/$$level/ || exit 1; \
+	  done; \
 	done
+	for file in regfile_report.log regfile_cells.txt; do \
+	  test -s build/checks/$$file || { echo "handoff: build/checks/$$file is missing or empty"; exit 1; }; \
+	  cp build/checks/$$file build/handoff/ || exit 1; \
+	done
+	for check in $(OWN_CHECK_LOGS); do \
+	  line=$$(grep -E '^(PASS|FAIL)' build/checks/$$check.log 2>/dev/null | tail -1); \
+	  test -n "$$line" || { echo "handoff: no result line in build/checks/$$check.log"; exit 1; }; \
+	  echo "$$line" >> build/handoff/own_checks.txt; \
+	done
+	@echo "handoff: build/handoff written"
 
 # pictures
 TOP_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(abspath $(TILE)/views/ccu_tile.lef)

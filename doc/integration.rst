@@ -82,5 +82,9 @@ file                            contents
 
 Every input pin of a timing view carries a 320 ps ``max_transition``, the
 kit cells' own limit, because the views would otherwise leave the nets that
-drive the pins unchecked. The views carry no driving cell on their inputs.
+drive the pins unchecked. Every output pin carries a ``max_capacitance``
+equal to the load that the level's constraints time it with: 32 fF on the
+tile, whose outputs leave from a BUFx4f at the pin, and 10 fF on the top. A
+parent that needs a longer net must buffer it. The views carry no driving
+cell on their inputs.
 

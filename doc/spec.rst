@@ -735,3 +735,14 @@ Each tile port is timed with 60% of the period outside the tile in
 and a buffer, so it gets 750 ps, and the tile keeps
 1.25 - 0.75 - 0.037 = 0.463 ns from its pin to its port flop, about three
 times what a buffer and 30 um of wire take.
+
+Each tile output leaves from a BUFx4f placed at its pin and is timed with a
+32 fF load. That is the top's longest boundary net rounded up: in run 22,
+``sts_err_instance[14]`` of tile 5 runs 118 um to its first load, with
+29.5 fF of wire at the slow corner. The tile's views limit every output pin
+to the same 32 fF, so the top buffers any longer net. Run 22 still had the
+port buffers where global placement left them, up to 68 um inside the tile,
+and a BUFx2 there drove both that wire and 113 um of the top's. The views
+do not model the tile's part of the wire, so flat timing read the load at
+the far end 8 ps over the 320 ps slew limit while the top's own timing had
+passed it.
