@@ -319,11 +319,19 @@ model-check:
 	python3 -m unittest discover -s model -p "test_*.py"
 	python3 model/ccu_occupancy.py
 
-# tile bench at the ends of the accepted entry range
+# Tile bench across the accepted entry range. The simulator exits with 0
+# whatever the bench finds, so each run is judged by its BENCH PASS line, and
+# every size runs before the target fails.
 ENTRIES_BENCH := tb/cells/ICGx1_ASAP7_75t_L.v tb/ccu_tile_env.sv tb/ccu_tile_entries_tb.sv
 tile-entries:
-	for entries in 24 40; do \
+	mkdir -p build/tb_entries
+	status=0; \
+	for entries in 24 32 40; do \
 	  verilator --binary --timing -Wno-fatal -j 4 --top-module ccu_tile_entries_tb -GENTRIES=$$entries \
 	    -Mdir build/tb_entries/$$entries -y rtl $(ENTRIES_BENCH) > build/tb_entries_$$entries.log 2>&1 || exit 1; \
-	  build/tb_entries/$$entries/Vccu_tile_entries_tb +test=r1_full_trees | tail -2; \
-	done
+	  log=build/tb_entries/r1_full_trees_$$entries.log; \
+	  build/tb_entries/$$entries/Vccu_tile_entries_tb +test=r1_full_trees > $$log 2>&1; \
+	  grep -E '^(FIGURE (tile_node_tests_per_kcycle|lost_slots)|BENCH (PASS|FAIL)$$)' $$log | sed "s/^/$$entries entries: /"; \
+	  grep -qx 'BENCH PASS' $$log || { echo "$$entries entries: FAIL, see $$log"; status=1; }; \
+	done; \
+	exit $$status
