@@ -1,84 +1,308 @@
 Kratie-CCU integration notes
 ============================
 
-Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, that contains eight
-copies of the hardened tile ``ccu_tile``. The chip places one macro per
-graphics cluster. These notes cover what the integrator sees: clocks, resets,
-port timing, power and the views that are handed over.
+Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 535.032 x
+548.370 um, that contains eight copies of the hardened tile ``ccu_tile`` and
+ten SRAMs. The chip places one macro per graphics cluster. Every port is
+registered inside the macro, and the macro has one supply pair. Figures for
+the top come from run 22 and those for the tile from run 21, as numbered in
+the run table. Where a figure is read from a view, the view is the one
+written by that run.
+
+Pins
+----
+
+The table is read from the abstract of run 22 (``kratie_ccu.lef``). Pin
+shapes are 0.4 um deep at the outline and as wide as their layer's minimum
+width (0.018 um on M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), each on
+a track of its layer. Within one group the pins are dealt to the layers in
+turn, so neighbours on one layer are two or three pins apart. The pitch
+column gives the mean step between pins on one layer.
+
+================== ====== ============================== ============ ===== ==============
+interface          edge   position along the edge (um)   layers       pins  pitch per layer
+================== ====== ============================== ============ ===== ==============
+``lch_``           north  x 262.59 to 272.42             M3, M5, M7   130   0.229 um
+``gfe_``           south  x 262.59 to 268.68             M3, M5, M7   130   0.142 um
+``dpu_``           south  x 268.86 to 272.41             M3, M5, M7   76    0.142 um
+``axi_``           west   y 139.69 to 408.66             M4, M6       324   1.666 um
+``apb_``           east   y 140.89 to 400.96             M4, M6       81    6.502 um
+clocks             south  ``clk`` at x 268.72            M5           1     between ``gfe_`` and ``dpu_``
+\                  east   ``pclk`` at y 404.24           M6           1     north of the ``apb_`` pins
+resets             south  ``rst_n`` at x 268.75          M7           1     between ``gfe_`` and ``dpu_``
+\                  east   ``presetn`` at y 407.48        M4           1     north of the ``apb_`` pins
+scan               south  x 127.49 to 137.20             M3, M5, M7   32    0.94 um
+\                  south  x 397.74 to 407.53             M3, M5, M7   40    0.75 um
+\                  south  ``scan_en`` at x 268.82        M3           1     between ``gfe_`` and ``dpu_``
+power              face   22 straps per net              M9           2     25 um per net
+================== ====== ============================== ============ ===== ==============
+
+The launcher pins fill the north end of the 10 um channel between tiles 1
+and 2, and the south row of 209 pins (``gfe_``, ``dpu_``, ``clk``,
+``rst_n``, ``scan_en``) fills the south end of the channel between tiles 5
+and 6. These are the densest windows on the macro, three layers at
+0.142 um each on the south edge. The scan pins
+sit in the channels between tiles 4 and 5 (chains 0 to 7 and 16 to 23) and
+between tiles 6 and 7 (chains 8 to 15 and 24 to 35). ``axi_`` and ``apb_``
+span the spine, whose height is that of the west and east edges less the
+two tile rows.
+
+Blocked layers and halo
+-----------------------
+
+The obstructions of the run 22 abstract cover the whole outline on M1 to M9 (and on the
+threshold implant layers). The macro routes its signals on M2 to M7 and its
+grid on M1, M2 and M5 to M9, and nothing of the chip can be routed across
+it. Its supply pins are reached from the Pad layer above M9.
+
+Inside the outline the core keeps 2.16 um from the edge, but the
+obstructions cover that margin too, so the chip's wires reach every pin from
+outside the outline. We ask for these keep-outs, free of standard cells and
+other blocks:
+
+========================= ========= ==================================================
+edges                     keep-out  reason
+========================= ========= ==================================================
+north and south           10 um     130 and 209 wires leave 9.8 um windows and must
+                                    spread on M4 and M6 before they meet cells
+west and east             1 um      pins 0.8 um apart or more, sparser than the tiles'
+                                    pins (0.5 um per layer), which route with a 1 um
+                                    halo inside the macro
+========================= ========= ==================================================
+
+The keep-out must stay well below the distance at which an output needs a
+buffer. Every output pin is limited to 10 fF, which is about 35 um of wire
+at the 0.25 fF per um that run 22 extracted for its longest tile net
+(29.5 fF over 118 um). The launcher and front-end buses also need a corridor
+of their window's width, straight north and south on M3, M5 and M7, that
+other blocks do not obstruct.
 
 Clocks
 ------
 
-========= ========= =====================================================
-clock     period    notes
-========= ========= =====================================================
-``clk``   1.25 ns   core clock; enters on the south edge under the spine's
-                    centre and is balanced to the tiles, the top's flops
-                    and the ten SRAMs inside the macro
-``pclk``  10 ns     APB clock, asynchronous to ``clk``; clocks only the
-                    APB slave's bus side at the east end
-========= ========= =====================================================
+=========== ========= ==============================================================
+clock       period    use
+=========== ========= ==============================================================
+``clk``     1.25 ns   core clock, balanced to the eight tiles' clock pins, the top's
+                      flops and the ten SRAMs
+``pclk``    10 ns     APB clock, asynchronous to ``clk``, clocks only the APB
+                      slave's bus side at the east end
+=========== ========= ==============================================================
 
 In scan shift both clocks run at 10 ns with ``scan_en`` high. There are 36
-chains, from ``scan_in[i]`` to ``scan_out[i]``.
+chains, from ``scan_in[i]`` to ``scan_out[i]``, and chain 35 holds the
+``pclk`` flops.
+
+The timing views give the insertion of each clock as two arcs on its pin,
+``min_clock_tree_path`` and ``max_clock_tree_path``. They are the earliest
+and latest arrival of that clock at any clock sink behind the pin, written by
+OpenSTA's ``write_timing_model`` on the routed and extracted top. The tool
+sets the constraints' 5% OCV derate aside while it writes a view, so the arcs
+have none. We quote their rise values, since every flop is clocked on the
+rising edge. Beside them stands the mean arrival at the port registers as
+sign-off measures it, which is where the port budgets count from.
+
+========= ====================== ================ ====================== ================
+corner    ``clk`` tree path,     ``clk`` port     ``pclk`` tree path,    ``pclk`` port
+          min to max (ps)        registers, mean  min to max (ps)        registers, mean
+========= ====================== ================ ====================== ================
+SS        515.5 to 718.1         614.7            139.8 to 182.6         166.4
+TT        400.5 to 548.9         472.2            110.6 to 145.4         129.7
+FF        336.7 to 450.4         391.1            95.0 to 125.1          109.6
+========= ====================== ================ ====================== ================
+
+All figures are from run 22 (views ``kratie_ccu_slow``, ``_typical`` and
+``_fast``, and the sign-off ``clocks`` check). The chip's clock tree must
+bring ``clk`` to the macro's pin earlier than to the chip flops that talk to
+the macro, by the port registers' mean, as our top does for its tiles. The
+same holds for ``pclk``. If the pin were balanced as an ordinary flop pin,
+every port would lose that insertion from its budget.
 
 Port timing
 -----------
 
 Every input is captured in a flop and every output leaves from a flop. The
 budgets below are the delay that the outside may use, as a share of the
-port's clock period, counted from the mean clock arrival at the macro's
-registers. Clock insertion inside the macro is not part of them, because the
-port registers are placed within 30 ps of that mean.
+port's clock period, counted from the mean clock arrival at the macro's port
+registers. Insertion inside the macro is therefore not part of them.
 
-================================= ======= =========== ==========
-ports                             edge    clock       budget
-================================= ======= =========== ==========
-``lch_*``                         north   ``clk``     65%
-``gfe_*``, ``dpu_*``              south   ``clk``     40%
-``axi_*``                         west    ``clk``     50%
-``apb_*``, ``presetn``            east    ``pclk``    50%
-``rst_n``, ``scan_*``             south   ``clk``     50%, shift 40%
-================================= ======= =========== ==========
+=================================== ======= =========== ==========
+ports                               edge    clock       budget
+=================================== ======= =========== ==========
+``lch_*``                           north   ``clk``     65%
+``gfe_*``, ``dpu_*``                south   ``clk``     40%
+``axi_*``                           west    ``clk``     50%
+``apb_*``                           east    ``pclk``    50%
+``presetn``                         east    ``clk``     50%
+``rst_n``, ``scan_en``              south   ``clk``     50%
+scan chains 0 to 34                 south   ``clk``     50%
+``scan_in[35]``, ``scan_out[35]``   south   ``pclk``    50%
+=================================== ======= =========== ==========
+
+In shift every budget is 40% of the 10 ns period. ``presetn`` is timed
+against ``clk`` although it sits with the APB pins, because it has a
+synchronizer in each domain and the ``clk`` side is the tighter.
 
 The launcher port is the tightest. Of the 1.25 ns, 0.8125 ns belong to the
 launcher and 37 ps to clock uncertainty, which leaves 0.40 ns from the queue
 output flops' clock arrival to the north pins.
 
+Counting from the mean holds only as far as the port registers sit near it.
+The plan asks for 30 ps, and sign-off's own check allows 5% of the period
+(62.5 ps for ``clk``, 500 ps for ``pclk``). Run 22 measured the following.
+The figures are run 22's and will be replaced by those of the final run.
+
+============ ======================================== ============== ========
+corner       worst port register (of 594 on ``clk``   from the mean  allowed
+             and 79 on ``pclk``)
+============ ======================================== ============== ========
+``clk`` SS   ``u_hiz_xbar.bank_write_data_reg[34]``   32.3 ps early  62.5 ps
+``clk`` TT   ``u_reset.u_apb_sync.meta_reg``          28.2 ps late   62.5 ps
+``clk`` FF   ``u_reset.u_apb_sync.meta_reg``          24.7 ps late   62.5 ps
+``pclk`` SS  ``u_apb_slave.write_data_reg[4]``        23.8 ps late   500 ps
+============ ======================================== ============== ========
+
+Sign-off's check passes at every corner, and at SS the plan's 30 ps is
+missed by 2.3 ps. Sign-off's timing of the ports in run 22 passes with
+these arrivals.
+
+The views' port arcs contain the insertion, because they are measured from
+the clock pin. For example, the latest launcher output leaves 781 ps after
+the edge at ``clk`` at SS, of which roughly 0.6 ns is insertion. The table
+gives the worst arc of each interface at a 10 fF load (run 22). A negative
+setup means that the data may arrive that long after the edge at the pin.
+
+=========== =========== ====================== ============= ======================
+ports       setup, SS   clock to output, SS,   hold, FF      clock to output, FF,
+                        latest                               earliest
+=========== =========== ====================== ============= ======================
+``lch_*``   -308 ps     781 ps                 255 ps        447 ps
+``gfe_*``   -239 ps     884 ps                 294 ps        539 ps
+``dpu_*``   -240 ps     1,018 ps               270 ps        631 ps
+``axi_*``   -268 ps     990 ps                 290 ps        506 ps
+``apb_*``   51 ps       472 ps                 74 ps         199 ps
+=========== =========== ====================== ============= ======================
+
+The scan ports are left out, because the views give them the flow's
+allowance of eight ``clk`` cycles for shift rather than a functional
+budget.
+
 Resets
 ------
 
-``rst_n`` must stay low for at least 32 ``clk`` cycles and ``presetn`` for at
-least four ``pclk`` cycles. The power-on sequence asserts both together. A
-core reset alone drains the AXI bursts that are still outstanding before the
-core leaves reset, so the fabric must keep returning data during a core
-reset. The launcher keeps returning credits during a core reset as well,
-and they are counted.
+Both resets are active low. Each passes a two-flop synchronizer in every
+domain that it clears and then acts synchronously. No flop has an
+asynchronous set or reset. The power-on sequence asserts both together.
+
+=================== ============ ==================================================
+reset               min. length  effect
+=================== ============ ==================================================
+``rst_n`` alone     32 ``clk``   Clears the core. ``gfe_ready``, ``dpu_ready`` and
+                    (40 ns)      ``lch_valid`` stay low, and APB accesses to core
+                                 registers end with ``apb_pslverr``. A pending AR
+                                 handshake completes, ``axi_rready`` stays high and
+                                 R beats are dropped until every burst issued
+                                 before the reset has returned its last beat. The
+                                 core leaves reset only then. Launcher credits
+                                 returned meanwhile are counted.
+``presetn`` alone   4 ``pclk``   Clears the APB side. An access in progress is
+                    (40 ns)      abandoned, and the core side finishes or drops its
+                                 half of the handshake without acting on a register
+                                 twice.
+both together       32 ``clk``   Power-on. Also clears the AR handshake, the count
+                                 of bursts outstanding and the drain logic, and
+                                 sets the launcher credits to eight.
+=================== ============ ==================================================
+
+32 ``clk`` cycles are four ``pclk`` cycles, so a core reset is also seen on
+the APB side. A core reset alone can last longer than its 32 cycles, because
+the core waits for the bursts that it issued before. The fabric must keep
+returning read data during a core reset, and the launcher may keep returning
+credits.
 
 Power
 -----
 
-The macro's supplies are ``VDD`` and ``VSS`` on M8 and M9 straps, fed at a
-50 um pitch in both directions. Tiles use M1 to M6 and the top's signals M1
-to M7.
+In the run 22 abstract the supply pins are ``VDD`` and ``VSS``, each 22
+straps on M9 that run north to south over the whole core (y 2.15 to
+546.22 um), 1.6 um wide at a 25 um pitch per net. Strap centres are at x = 4.16 + 25k um for ``VSS`` and
+6.16 + 25k um for ``VDD``. M8 straps of the same size run east to west
+under them, inside the macro and not as pins.
+
+Sign-off's IR analysis of run 22 fed each net over its 22 M9 straps, each
+held at the ideal supply along its whole length. The configuration gives no
+separate feed points. The tile's analysis (run 21) fed the tile the same way
+over its 25 M6 straps per net. We therefore ask the chip grid to land on
+every strap of both nets from the Pad layer, with taps at most 25 um apart
+along each strap, the straps' own pitch. Even then the top's drop will be
+somewhat larger than below, because the analysis held each whole strap at
+the supply. A feed at points was not analysed.
+
+The limit is 3% per rail, shared between the levels, since their drops add.
+
+============== ====== ================ ================ ===================
+level          share  ``VDD``          ``VSS``          run
+============== ====== ================ ================ ===================
+``ccu_tile``   1%     0.177%           0.177%           tile run 21
+``kratie_ccu`` 2%     0.888% (6.21 mV) 0.853% (5.97 mV) run 22
+sum            3%     1.065%           1.030%           ``make ir-sum`` on
+                                                        both
+============== ====== ================ ================ ===================
+
+The drop is computed at TT (0.7 V) with the workload's power, 174.2 mW for
+the macro in run 22, and the SRAMs at the specification's 3 mW (256x64) and
+5 mW (256x128). The drop from the chip's supply to the straps adds to these
+figures.
+
+SRAM models
+-----------
+
+The ten SRAMs are ``fakeram_256x128`` and ``fakeram_256x64`` from the ASAP7
+platform. Their Liberty has one corner (typical, 0.7 V, 25 C) and a flat
+access of 0.218 ns for any slew and load, and the flow uses it at SS, TT and
+FF alike. The constraints derate the SRAM cells by 10% in each direction,
+which makes the access 0.240 ns at the late edge, but that derate stands in
+for a characterization. The figures that rest on these models are
+therefore estimates: the slack of every path to or from an SRAM pin at each
+corner, the power of the macro and the IR drop above.
 
 Views
 -----
 
-``make handoff`` collects the views of both levels in ``build/handoff``.
+``make handoff`` collects the views of both levels in
+``build/handoff/ccu_tile`` and ``build/handoff/kratie_ccu``, and the
+register-file report and the own checks' results in ``build/handoff``. It
+stops on a file that is missing or empty.
 
-=============================== ==============================================
-file                            contents
-=============================== ==============================================
-``LEVEL.v``                     netlist of the routed level
-``LEVEL.lef``                   abstract, with the pins and the occupied layers
-``LEVEL_slow.lib``,             timing views at SS, TT and FF, each written in
-``LEVEL_typical.lib``,          a session of its own with the extracted wires
-``LEVEL_fast.lib``
-``LEVEL_func.sdc``,             constraints of each mode, with the port
-``LEVEL_shift.sdc``             budgets' reference registers resolved
-``final.spef``, ``final.gds``   extracted wires and layout
-=============================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``LEVEL.v``
+     - netlist of the routed level
+   * - ``LEVEL.lef``
+     - abstract, with the pins and the occupied layers
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF, each written in a session of its own
+       with the extracted wires
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, with the port budgets' reference registers
+       resolved
+   * - ``final.spef``, ``final.gds``
+     - extracted wires and layout
+   * - ``regfile_report.log``
+     - the register file's cell count, area and placed box in the tile and
+       in each of the eight tiles of the top
+   * - ``regfile_cells.txt``
+     - one line per counted register-file cell, with its part of the file,
+       its instance and its placed box in the tile (um)
+   * - ``own_checks.txt``
+     - the result line (PASS or FAIL) of each of the project's own checks,
+       which are scan shift in the tile and the top, the four-state reset
+       check on RTL and netlist, flat timing, the summed IR drop, the
+       register-file report and the threshold mix of each level
 
 Every input pin of a timing view carries a 320 ps ``max_transition``, the
 kit cells' own limit, because the views would otherwise leave the nets that
@@ -88,3 +312,36 @@ tile, whose outputs leave from a BUFx4f at the pin, and 10 fF on the top. A
 parent that needs a longer net must buffer it. The views carry no driving
 cell on their inputs.
 
+Known limits of this release
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - limit
+     - figure
+     - source
+   * - The Hi-Z test rarely culls. View 0's one norm bound must also cover
+       the projection rows, whose norms carry the pixel scale, so the near
+       depth is ``w - 2,700 R`` and a lookup is made only for spheres beyond
+       about 2,700 radii. Culling stays conservative, so the launcher
+       receives more survivors than an exact test would send.
+     - Norm bound about 2,700 for a 3840-pixel target. No run measures the
+       cull rate.
+     - Design review T1, open
+   * - The context bound of 16 entries per walk is measured, not proved.
+     - No instance above 16 entries in the occupancy model's full trees and
+       200 random mixes at 24 and 40 entries.
+     - Design review T2, open
+   * - Flat timing across both levels finds one load over the cells' slew
+       limit. It is the only load of tile 5's ``scan_out[0]``, 113 um from
+       the pin. Timed through the tile's view, as the flow and sign-off time
+       it, the load is under the limit.
+     - ``place16346/A`` at 328 ps against 320 ps. Setup +39.5 ps and hold
+       +3.8 ps pass.
+     - ``make flat-timing``, run 22 (open item ``flat_timing``)
+   * - The worst port register sits further from the mean than the plan's
+       30 ps (Port timing above).
+     - 32.3 ps early at SS, against 62.5 ps allowed by sign-off.
+     - Sign-off ``clocks``, run 22
