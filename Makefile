@@ -282,6 +282,17 @@ vt-mix:
 	  LEVEL=$$level $(OPENROAD) -threads 2 scripts/vt_mix.tcl 2>&1 | tee build/checks/vt_mix_$$level.log | grep -E '^(PASS|FAIL)'; \
 	done
 
+# Clock insertion, clock buffers and hold buffers of each routed level at
+# SS, with the hold buffers of each stage from its log. Not a sign-off check.
+.PHONY: clock-figures
+clock-figures:
+	mkdir -p build/checks
+	status=0; \
+	for level in ccu_tile kratie_ccu; do \
+	  LEVEL=$$level $(OPENROAD) -threads 2 scripts/clock_figures.tcl 2>&1 | tee build/checks/clock_figures_$$level.log | grep -E '^(PASS|FAIL)' || status=1; \
+	done; \
+	exit $$status
+
 # Every own check runs, and the target fails if any one failed.
 own-checks:
 	status=0; \

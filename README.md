@@ -69,6 +69,53 @@ are from the same runs.
 | register file | cell count and placed box in each tile | 7,303 cells with the read, bypass and write logic; box 42.8 x 72.6 um from (58.6, 3.8) um of the tile, placed in all eight tiles; global route has no overflow there (`runs/ccu_tile_regfile.png`) | `make regfile-report`, tile run 21, top run 22 |
 | coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.5% | sign-off `coverage`, runs 16 and 22 |
 
+## Clock trees and hold buffers
+
+`make clock-figures` reads each level's routed database at SS with its own
+extracted wires and sign-off's functional constraints, and takes the hold
+buffers of each stage from that stage's log, checked against the buffers
+in the database. The tile figures are from run 21 and the top figures from
+run 22. Insertion runs from the level's `clk` port to its flops' clock pins.
+The tile is timed alone, with the `BUFx2` driving cell that its constraints
+give every input, and in flat timing (run 22) its flops sit 635.1 to
+715.9 ps from the top's `clk` port.
+
+| figure, SS | `ccu_tile`, run 21 | `kratie_ccu`, run 22 |
+|---|---|---|
+| `clk` insertion at the flops | 247.0 to 309.3 ps, mean 286.5 ps | 596.6 to 788.4 ps, mean 659.1 ps |
+| spread, max minus min | 62.3 ps | 191.8 ps |
+| buffers on the clock nets | 1,317 from the tree builder | 2,153: 861 from the tree builder, 18 from clock net repair, 1,245 balance pads, 26 root, tile and SRAM drivers, 3 from the routed clock ECO |
+| hold buffers, clock stage | 7,109 | 12,670 |
+| hold buffers, global route | 222 | none, not repaired there |
+| hold buffers, routed ECO | 9 | 4,242 |
+| hold buffers, route clean-up | 2 | 46 |
+| hold buffers, route fix | no such stage | 3 |
+| hold buffers in all | 7,342 | 16,961 |
+| share of the level's cells | 11.3% of 65,125 | 39.8% of 42,664 |
+| hold buffers ending only on scan inputs | 5,717 (78%) | 7,953 (47%) |
+| utilization | 51.3% placed, 57.1% routed | 52.2% placed, 52.8% routed |
+
+Cells are standard cells without fill, taps and decap. Sign-off also counts
+the taps and reads the tile at 57.5%. The top's 16,961 hold buffers come
+close to its 17,303 cells after synthesis.
+
+Most hold buffers guard scan shift paths. The chains are stitched by
+position at placement, before the tree exists, with each QN driving the next
+SI directly, so 6,381 of the tile's 7,893 scan links join flops on different
+leaf nets, and every tile link with a hold buffer is one of them (4,159
+links, 5,818 buffers). The flow's constraints time SI at the 1.25 ns clock,
+and the repairs add a margin to the 8 ps hold uncertainty (in the tile 10 ps
+up to global route and 5 ps after routing, at the top 20 ps at the clock
+stage and 15 ps after routing), which at the fast corner raised the
+endpoints to mend from 1,700 to 4,579 in the tile and from 1,855 to 6,485 at
+the top (counted once on the clock-stage databases with placement
+estimates). At the top, with twice the tile's margin, even 1,553 of the
+2,087 links within one leaf net took hold buffers. The top's insertion comes
+from padding each of its 249 gate and leaf groups up to the latest one
+(704.6 ps on placement estimates), and most of its spread from the 92 flops
+behind ten balance pads, which arrive at 771.7 to 788.4 ps once routed while
+every other flop lies within 596.6 to 701.1 ps.
+
 ## Open items
 
 Every item is also in `signoff/pending` where it has a sign-off key.
@@ -96,8 +143,9 @@ Every item is also in `signoff/pending` where it has a sign-off key.
 - The Hi-Z test rarely culls, because view 0's single norm bound also covers
   the projection rows (design review T1). The context bound of 16 entries is
   measured, not proved (T2).
-- The tile's utilization is 57.5% once the clock tree and 7,300 hold
-  buffers are in, against 52% at the floorplan.
+- The tile's utilization is 57.5% by sign-off's count once its 1,317 clock
+  buffers and 7,342 hold buffers are in, against 52% at the floorplan (see
+  Clock trees and hold buffers).
 - The top's tree pads its gate and leaf groups on placement estimates; once
   routed, its registers spread over 192 ps at the slow corner (flat timing,
   run 22), and the routed clock ECO mends only late port registers and
@@ -129,8 +177,10 @@ of each mode) to `build/handoff`. Other targets:
 `make place-tile`, `make place-top`, `make early`, `make check-floorplan`,
 `make images`, `make regfile-picture` (the register file and the plane
 lanes on the tile's global route congestion), `make model-check` (the
-reference model's unit tests and the occupancy check) and `make tile-entries`
-(the tile bench's full-tree case at 24 and 40 context entries).
+reference model's unit tests and the occupancy check), `make tile-entries`
+(the tile bench's full-tree case at 24, 32 and 40 context entries) and
+`make clock-figures` (clock insertion, clock buffers and hold buffers of both
+routed levels).
 
 ## Layout of the repository
 
