@@ -433,9 +433,29 @@ most one entry, which its decision returns, and at most three tests are in
 flight. A draining instance therefore never holds more than
 ``runs + near + 3`` entries, and that bound never rises. Its need is
 
-* ``min(G - held, 3 + near - reserved)`` while it drains, with
+* ``min(C - held, 3 + near - reserved)`` while it drains, with
   ``reserved = held - runs``;
-* ``G - held`` otherwise.
+* ``C - held`` otherwise.
+
+``C`` is the instance's reserve. It is ``G``, except that with fewer than
+``2G`` entries it is cut while the instance is the oldest. An instance whose
+run on the second level has run out (no run on the first two levels and no
+first-level test in flight) can never again write a run above the third
+level, so it holds at most its runs plus 15 entries: three new runs on each
+of levels 3 to 6 and three reserved. Once the same holds for the first three
+levels, the bound is its runs plus 12. The scheduler counts that work for each
+instance as it counts the draining work, and while the instance is the oldest
+it keeps the smallest bound seen as ``C``, so ``C`` never rises. Like ``G``,
+the two bounds are measured rather than proved. The occupancy model checks at
+every step that no oldest instance holds more than its ``C``.
+
+The cut matters at 24 entries, where the younger instances share only
+``24 - G = 8`` entries. On a full tree the oldest issues the last sibling of
+a second-, third- or fourth-level run with nothing else left, and then waits
+three slots for that test's children. With the full reserve the younger
+instances had filled their 8 entries by then, none had a last sibling on top,
+and two slots went idle at each such point. At 32 and 40 entries the cut is
+not built.
 
 The rules for taking an entry (a root, or an issue that reserves one) are:
 
@@ -448,7 +468,8 @@ The rules for taking an entry (a root, or an issue that reserves one) are:
 Two invariants then hold at every cycle: ``free >= need(oldest)``, and
 ``free + held(oldest) + held(second) >= G``. An entry that the oldest takes
 lowers its need by one and one that it returns raises it by one, and
-otherwise its need only falls, also when it starts to drain. Takes by the
+otherwise its need only falls, also when it starts to drain or its reserve is
+cut. Takes by the
 second oldest keep the first invariant by their rule and leave the second
 unchanged, and takes by the others meet the full rule, which implies both.
 When the oldest instance ends, ``held(oldest) = 0``, so the second invariant
@@ -483,12 +504,12 @@ case and up to three more at one entry each, so roots culled at the root still
 flow at the full rate.
 
 The occupancy model, fed a stream of full six-level trees across eight tiles,
-gives 999.6 tests per 1,000 cycles at 24 entries and exactly 1,000 at 32 and
-at 40, with no instance above 16 entries and neither invariant broken. The
-tile bench loses no slot at hand-over with four full trees at 32 and 40
-entries, and 5 of 4,099 at 24. We build 32 entries. At 24 the tile would still
-be more than twice the planned 26,000 cells (see the sizes below), so fewer
-entries cannot bring it near the plan, and they would cost rate.
+gives exactly 1,000 tests per 1,000 cycles at 24, 32 and 40 entries, with no
+instance above 16 entries, no oldest instance above its ``C`` and neither
+invariant broken. The tile bench loses no slot in its steady window with four
+full trees at 24, 32 and 40 entries. We build 32 entries. At 24 the tile would
+still be more than twice the planned 26,000 cells (see the sizes below), so
+fewer entries cannot bring it near the plan.
 
 Instances
 ~~~~~~~~~
@@ -696,7 +717,7 @@ or a failing test.
 The tile synthesizes to about 56,200 cells at 32 entries. The plane lanes
 (about 22,100 cells with their products) and the screen-rectangle unit
 (about 10,400) are most of it, so the planned 26,000 cells were short, and 24
-entries would save only about 1,800 cells while costing rate.
+entries would save only about 1,800 cells.
 
 The outline follows from 52% utilization of the netlist that is placed, with
 scan flops in, before the clock tree and repair:

@@ -10,6 +10,8 @@ IN_FLIGHT = DECISION_LATENCY // SLOT_PERIOD
 INSTANCE_SLOTS = 4
 RESERVE = 16
 LAST_LEVEL = 5
+# reserve of an oldest instance with no work left on the first two or three levels, above its runs
+CUT_RESERVES = ((2, 12), (1, 15))
 TILES = 8
 
 
@@ -39,6 +41,8 @@ class Instance:
         self.stamp = [age]
         self.peak = 1
         self.tests = 0
+        self.testing = []
+        self.cut = None
 
     def held(self):
         return len(self.runs) + self.reserved
@@ -46,8 +50,23 @@ class Instance:
     def finished(self):
         return not self.runs and not self.reserved and not self.in_flight
 
+    def shallowest(self):
+        """Shallowest level on which the instance holds a run or can still write one."""
+        return min(self.levels + [level + 1 for level in self.testing], default=LAST_LEVEL + 1)
+
+    def tighten(self):
+        """Cut the reserve once no work is left on the first two or three levels (oldest only)."""
+        shallowest = self.shallowest()
+        for level, extra in CUT_RESERVES:
+            if shallowest > level:
+                bound = len(self.runs) + extra
+                self.cut = bound if self.cut is None else min(self.cut, bound)
+                break
+
     def need(self, reserve):
         """Entries that the instance may still add to what it holds."""
+        if self.cut is not None:
+            reserve = min(reserve, self.cut)
         if self.upper:
             return reserve - self.held()
         # Only sixth-level runs are left, or appear from the fifth-level tests
@@ -120,6 +139,11 @@ class Tile:
 
     def check(self):
         oldest = self.oldest()
+        if oldest is not None and self.entries < 2 * self.reserve:
+            oldest.tighten()
+        if oldest is not None and oldest.cut is not None and oldest.held() > oldest.cut:
+            raise AssertionError("oldest instance holds %d entries above its cut reserve %d"
+                                 % (oldest.held(), oldest.cut))
         if self.free() < 0:
             raise AssertionError("context file over-committed")
         if oldest is not None and self.free() < oldest.need(self.reserve):
@@ -138,6 +162,7 @@ class Tile:
             instance.in_flight -= 1
             instance.reserved -= 1
             instance.count(level, -1)
+            instance.testing.remove(level)
             if node:
                 self.stamp += 1
                 instance.runs.append(list(node))
@@ -194,6 +219,7 @@ class Tile:
             if level < LAST_LEVEL:
                 chosen.upper -= 1
         chosen.count(level, 1)
+        chosen.testing.append(level)
         chosen.reserved += 1
         chosen.in_flight += 1
         chosen.tests += 1
@@ -296,8 +322,7 @@ def main(argv=None):
         if tile.tests != 4 * tests:
             status = 1
             print("lost tests at %d entries" % entries)
-    # The unit's rate on a stream of such trees. At 24 entries the full reserve
-    # still blocks the younger instances at a few hand-overs, so some slots go idle.
+    # The unit's rate on a stream of such trees
     for entries in (24, 32, 40):
         cycles, tests, rate = run_unit([tree] * 24, entries=entries, window=(2000, 20000))
         print("unit with %d entries per tile: %d tests in %d cycles, %.1f per kcycle "

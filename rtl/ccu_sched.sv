@@ -4,14 +4,17 @@
 // creation to order the offers. The oldest instance keeps a reserve of G
 // entries, and the others may take an entry only from the headroom above it.
 // Once the oldest has only sixth-level work left, its reserve shrinks to what
-// it can still use and the second oldest may take the rest.
+// it can still use and the second oldest may take the rest. Below 2G entries
+// the oldest's reserve is also cut once it has no work left on the first two
+// or three levels.
 // The pick is made twice, with and without the child run that the decision
 // of this cycle may write, and the Hi-Z outcome selects between the two.
 module ccu_sched #(
   parameter  int ENTRIES     = 32,
   parameter  int RESERVE     = 16,
   localparam int INDEX_WIDTH = $clog2(ENTRIES),
-  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1)
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1),
+  localparam int CUT_WIDTH   = $clog2(RESERVE + 1)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -63,6 +66,7 @@ module ccu_sched #(
   logic [3:0][COUNT_WIDTH-1:0]           runs;
   logic [3:0][COUNT_WIDTH-1:0]           held;
   logic [3:0][COUNT_WIDTH-1:0]           upper;
+  logic [3:0][CUT_WIDTH-1:0]             cut;
   logic [3:0][1:0]                       near;
   logic [3:0]                            fresh;
   logic [3:0][3:0]                       older;
@@ -130,23 +134,27 @@ module ccu_sched #(
                                                                       input logic [3:0][COUNT_WIDTH-1:0] count,
                                                                       input logic [3:0][COUNT_WIDTH-1:0] run_count,
                                                                       input logic [3:0][1:0] near_count,
-                                                                      input logic [3:0] grow);
+                                                                      input logic [3:0] grow,
+                                                                      input logic [3:0][CUT_WIDTH-1:0] reserve_cut);
     logic [COUNT_WIDTH-1:0]        first_held;
     logic [COUNT_WIDTH-1:0]        first_runs;
     logic [1:0]                    first_near;
+    logic [CUT_WIDTH-1:0]          first_cut;
     logic signed [COUNT_WIDTH+2:0] full;
     logic signed [COUNT_WIDTH+2:0] drain;
     first_held = '0;
     first_runs = '0;
     first_near = '0;
+    first_cut = CUT_WIDTH'(RESERVE);
     for (int i = 0; i < 4; i++) begin
       if (first[i]) begin
         first_held = count[i];
         first_runs = run_count[i];
         first_near = near_count[i];
+        first_cut = reserve_cut[i];
       end
     end
-    full = $signed({2'b00, free}) + $signed({3'b000, first_held}) - (COUNT_WIDTH+3)'(RESERVE);
+    full = $signed({2'b00, free}) + $signed({3'b000, first_held}) - $signed((COUNT_WIDTH+3)'(first_cut));
     drain = $signed({2'b00, free}) + $signed({3'b000, first_held}) - $signed({3'b000, first_runs})
             - $signed({{(COUNT_WIDTH+1){1'b0}}, first_near}) - (COUNT_WIDTH+3)'(3);
     if (|(first & ~grow) && drain > full) begin
@@ -177,10 +185,10 @@ module ccu_sched #(
   // the full reserve, so the second is still covered when the oldest ends.
   assign second = first_admitted(active & ~oldest, older);
   assign second_stay = first_admitted(active_stay & ~oldest_stay, older);
-  assign drain_margin = drain_headroom_of({1'b0, free_count}, oldest, held, runs, near, growing);
+  assign drain_margin = drain_headroom_of({1'b0, free_count}, oldest, held, runs, near, growing, cut);
   assign drain_ok = drain_margin > 0;
   assign drain_ok_stay = drain_headroom_of({1'b0, free_count} + (COUNT_WIDTH+1)'(dec_pending), oldest_stay, held_stay,
-                                           runs, near, growing) > 0;
+                                           runs, near, growing, cut) > 0;
   assign take = (oldest & {4{free_count != '0}}) | (second & {4{drain_ok}}) | {4{headroom_ok}};
   assign take_stay = (oldest_stay & {4{free_count != '0 || dec_pending}}) | (second_stay & {4{drain_ok_stay}})
                    | {4{headroom_ok_stay}};
@@ -507,6 +515,53 @@ module ccu_sched #(
         stamp <= stamp + 16'd1;
       end
     end
+  end
+
+  // Reserve cut of the oldest. We count, for each instance, the work that can
+  // still write a run on the first two levels (runs there and first-level
+  // tests) and on the first three. Once the first count is zero the instance
+  // never holds more than its runs plus 15 (three new runs on each of levels
+  // 3 to 6 and three reserved entries), once the second is zero its runs plus
+  // 12. These are measured bounds like G, taken only while the instance is the
+  // oldest and kept as a minimum, so its need never rises.
+  if (ENTRIES < 2 * RESERVE) begin : g_cut
+    logic [3:0][COUNT_WIDTH-1:0] second_work;
+    logic [3:0][COUNT_WIDTH-1:0] third_work;
+    logic [3:0][COUNT_WIDTH:0]   bound;
+
+    for (genvar i = 0; i < 4; i++) begin : g_bound
+      assign bound[i] = third_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(12)
+                      : second_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(15)
+                      : (COUNT_WIDTH+1)'(RESERVE);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_work <= '0;
+        third_work <= '0;
+        cut <= {4{CUT_WIDTH'(RESERVE)}};
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          if (root_accept && root_slot == 2'(i)) begin
+            second_work[i] <= COUNT_WIDTH'(1);
+            third_work[i] <= COUNT_WIDTH'(1);
+            cut[i] <= CUT_WIDTH'(RESERVE);
+          end else begin
+            second_work[i] <= second_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd1)
+                              - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd2)
+                              - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd1);
+            third_work[i] <= third_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd2)
+                             - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd3)
+                             - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd2);
+            if (oldest[i] && bound[i] < (COUNT_WIDTH+1)'(cut[i])) begin
+              cut[i] <= CUT_WIDTH'(bound[i]);
+            end
+          end
+        end
+      end
+    end
+  end else begin : g_no_cut
+    assign cut = {4{CUT_WIDTH'(RESERVE)}};
   end
 
   // run stamps
