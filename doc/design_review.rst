@@ -82,8 +82,11 @@ by their ``+test=`` argument.
      - With 0.36 to 0.45 ns of clock insertion the launcher pins seemed to be
        reached late.
      - medium, not a fault
-     - Budgets count from the mean clock arrival, and port registers sit
-       within 30 ps of it.
+     - Budgets count from the mean clock arrival. A port register's offset
+       comes out of its own port paths' slack, which sign-off times with the
+       real arrival (derived under Clock trees in the specification). The
+       flow aims at 30 ps; run 22's worst was 32.3 ps early, on input paths
+       with 303.9 ps of setup to spare.
      - Sign-off checks ``sdc`` and ``clocks`` in mode ``func`` at every
        corner.
    * - R9

@@ -147,10 +147,11 @@ The launcher port is the tightest. Of the 1.25 ns, 0.8125 ns belong to the
 launcher and 37 ps to clock uncertainty, which leaves 0.40 ns from the queue
 output flops' clock arrival to the north pins.
 
-Counting from the mean holds only as far as the port registers sit near it.
-The plan asks for 30 ps, and sign-off's own check allows 5% of the period
-(62.5 ps for ``clk``, 500 ps for ``pclk``). Run 22 measured the following.
-The figures are run 22's and will be replaced by those of the final run.
+A port register away from the mean takes its offset from the slack of its
+own port paths, which sign-off times with the register's real arrival. The
+flow aims at 30 ps, and sign-off's own check allows 5% of the period
+(62.5 ps for ``clk``, 500 ps for ``pclk``). The specification's section on
+clock trees derives what the budgets need. Run 22 measured the following.
 
 ============ ======================================== ============== ========
 corner       worst port register (of 594 on ``clk``   from the mean  allowed
@@ -162,9 +163,9 @@ corner       worst port register (of 594 on ``clk``   from the mean  allowed
 ``pclk`` SS  ``u_apb_slave.write_data_reg[4]``        23.8 ps late   500 ps
 ============ ======================================== ============== ========
 
-Sign-off's check passes at every corner, and at SS the plan's 30 ps is
-missed by 2.3 ps. Sign-off's timing of the ports in run 22 passes with
-these arrivals.
+Sign-off's check passes at every corner. At SS the flow's 30 ps is missed by
+2.3 ps on registers whose input paths keep at least 303.9 ps of setup, and
+the tightest port paths keep 58.4 ps of setup and 61.4 ps of hold.
 
 The views' port arcs contain the insertion, because they are measured from
 the clock pin. For example, the latest launcher output leaves 781 ps after
