@@ -330,19 +330,28 @@ model-check:
 	python3 -m unittest discover -s model -p "test_*.py"
 	python3 model/ccu_occupancy.py
 
-# Tile bench across the accepted entry range. The simulator exits with 0
-# whatever the bench finds, so each run is judged by its BENCH PASS line, and
-# every size runs before the target fails.
+# Tile bench across the accepted entry range: the four full trees, then a
+# stream of twelve whose roots arrive a fixed number of slots apart
+# (STREAM_SPACINGS, 0 for all at once). The simulator exits with 0 whatever
+# the bench finds, so each run is judged by its BENCH PASS line, and every run
+# goes before the target fails.
 ENTRIES_BENCH := tb/cells/ICGx1_ASAP7_75t_L.v tb/ccu_tile_env.sv tb/ccu_tile_entries_tb.sv
+STREAM_SPACINGS := 0 600 790
 tile-entries:
 	mkdir -p build/tb_entries
 	status=0; \
 	for entries in 24 32 40; do \
 	  verilator --binary --timing -Wno-fatal -j 4 --top-module ccu_tile_entries_tb -GENTRIES=$$entries \
 	    -Mdir build/tb_entries/$$entries -y rtl $(ENTRIES_BENCH) > build/tb_entries_$$entries.log 2>&1 || exit 1; \
-	  log=build/tb_entries/r1_full_trees_$$entries.log; \
-	  build/tb_entries/$$entries/Vccu_tile_entries_tb +test=r1_full_trees > $$log 2>&1; \
-	  grep -E '^(FIGURE (tile_node_tests_per_kcycle|lost_slots)|BENCH (PASS|FAIL)$$)' $$log | sed "s/^/$$entries entries: /"; \
-	  grep -qx 'BENCH PASS' $$log || { echo "$$entries entries: FAIL, see $$log"; status=1; }; \
+	  for run in r1_full_trees $(foreach spacing,$(STREAM_SPACINGS),r1_tree_stream:$(spacing)); do \
+	    test=$${run%%:*}; \
+	    args=+test=$$test; \
+	    name=$$test; \
+	    if [ $$test != $$run ]; then args="$$args +root_spacing=$${run#*:}"; name=$${test}_$${run#*:}; fi; \
+	    log=build/tb_entries/$${name}_$$entries.log; \
+	    build/tb_entries/$$entries/Vccu_tile_entries_tb $$args > $$log 2>&1; \
+	    grep -E '^(FIGURE (tile_node_tests_per_kcycle|lost_slots)|BENCH (PASS|FAIL)$$)' $$log | sed "s/^/$$entries entries, $$name: /"; \
+	    grep -qx 'BENCH PASS' $$log || { echo "$$entries entries, $$name: FAIL, see $$log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status

@@ -487,6 +487,22 @@ def r1_full_trees(seed=11):
     return case
 
 
+def r1_tree_stream(seed=13):
+    """Twelve full trees for a stream of roots at a fixed spacing, which the bench sets."""
+    case = TileCase("r1_tree_stream", seed, tile_id=5)
+    case.views = scene_views(case.rng, hiz_enable=True, depth_shift=4,
+                             shadow_half=(3_000_000, 3_000_000, 4_000_000), focal=1920)
+    placed = []
+    for half, world in ((0, (-150_000, 40_000, 900_000)), (1, (120_000, -60_000, 1_200_000)),
+                        (0, (30_000, 90_000, 700_000)), (1, (-60_000, -20_000, 1_500_000))):
+        translation, scale, centre = case.place(world, scale=4)
+        placed.append((case.compact_full_tree(half, centre, 300), translation, scale))
+    for k in range(12):
+        case.add_instance(*placed[k % 4])
+    case.settings.update(check_rate=True, expect_bypass=True, credit_delay=(1, 3), window_root=3)
+    return case
+
+
 def s1_two_instances(seed=12):
     """Two full trees dealt back to back, whose growth together would exceed the file, then smaller ones."""
     case = TileCase("s1_two_instances", seed, tile_id=2)
@@ -847,6 +863,7 @@ def wide_rows(seed=71):
 def all_cases():
     return [
         r1_full_trees(),
+        r1_tree_stream(),
         s1_two_instances(),
         culling("culling_a", 101, tile_id=3, hiz_enable=True, depth_shift=7, instances=24,
                 credit_delay=(1, 4), root_gap=0),
@@ -883,6 +900,9 @@ def main(argv=None):
                  survivors, drops))
         if case.name in ("r1_full_trees",) and tests != 4 * FULL_TREE_TESTS:
             print("r1_full_trees does not walk four full trees")
+            status = 1
+        if case.name == "r1_tree_stream" and tests != 12 * FULL_TREE_TESTS:
+            print("r1_tree_stream does not walk twelve full trees")
             status = 1
     return status
 

@@ -151,7 +151,9 @@ module ccu_tile_env #(
   longint       window_start;
   longint       window_end;
   longint       last_test_cycle;
+  longint       first_test_cycle;
   longint       last_progress_cycle;
+  int           root_spacing;
 
   int           credits_held;
   longint       credit_due [$];
@@ -362,6 +364,7 @@ module ccu_tile_env #(
     window_start = -1;
     window_end = -1;
     last_test_cycle = -1;
+    first_test_cycle = -1;
     slot_cycle.delete();
     slot_used.delete();
     credits_held = 2;
@@ -706,6 +709,23 @@ module ccu_tile_env #(
   always @(posedge clk)
     scan_in <= 4'($urandom);
 
+  // Fixed root spacing
+  // With +root_spacing=N, root k arrives N * k slots after the first deal and
+  // is dealt no earlier. The steady window then keeps only the slots in which
+  // an arrived root waits, so the tile alone sets the rate there.
+  function automatic longint root_arrival(input int number);
+    if (root_spacing < 0 || number == 0 || dealt_at[0] < 0)
+      return 0;
+    return dealt_at[0] + 8 * longint'(root_spacing) * longint'(number);
+  endfunction
+
+  function automatic logic root_waiting(input longint slot);
+    for (int k = 1; k < root_count; k++)
+      if (root_arrival(k) <= slot && (dealt_at[k] < 0 || slot < dealt_at[k]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Feeder: one root when the tile is ready, then eight cycles of hold-off
   always @(posedge clk) begin
     ctx_valid <= 1'b0;
@@ -717,7 +737,8 @@ module ccu_tile_env #(
         holdoff--;
       if (root_gap > 0)
         root_gap--;
-      if (roots_dealt < scene_first_root[scene + 1] && holdoff == 0 && root_gap == 0 && ctx_ready) begin
+      if (roots_dealt < scene_first_root[scene + 1] && holdoff == 0 && root_gap == 0 && ctx_ready
+          && cycle >= root_arrival(roots_dealt)) begin
         ctx_valid <= 1'b1;
         ctx_data <= roots[roots_dealt];
         order_deal(roots_dealt);
@@ -799,6 +820,8 @@ module ccu_tile_env #(
         lookup_ring[cycle % 64] = 1'b0;
         if (last_test_cycle >= 0 && cycle - last_test_cycle < 8)
           fail("two node tests closer than eight cycles");
+        if (first_test_cycle < 0)
+          first_test_cycle = cycle;
         last_test_cycle = cycle;
         last_progress_cycle = cycle;
       end
@@ -923,6 +946,8 @@ module ccu_tile_env #(
     starts = 0;
     lost = 0;
     stop = (window_end_done > 0) ? window_end : last_test_cycle - longint'(window_tail);
+    if (root_spacing >= 0)
+      stop = dealt_at[root_count - 1];
 
     // A slot after the case's last test has no work left to start, so the
     // window never reaches past it. Tests that never start are caught by the
@@ -932,15 +957,20 @@ module ccu_tile_env #(
     foreach (slot_cycle[i]) begin
       if (slot_cycle[i] > stop)
         break;
+      if (root_spacing >= 0 && !root_waiting(slot_cycle[i]))
+        continue;
       slots++;
       if (slot_used[i])
         starts++;
       else begin
         lost++;
-        if (lost <= 4)
-          $display("tile bench: lost test slot at cycle %0d", slot_cycle[i]);
+        if (lost <= MAX_REPORTS)
+          $display("tile bench: lost test slot at cycle %0d, slot %0d after the first root's admission",
+                   slot_cycle[i], (slot_cycle[i] - first_test_cycle) / 8 + 1);
       end
     end
+    if (root_spacing >= 0)
+      $display("tile bench: roots %0d slots apart, window ends at the last deal, cycle %0d", root_spacing, stop);
   endtask
 
   task automatic final_checks();
@@ -1052,6 +1082,8 @@ module ccu_tile_env #(
 
     test_name = DEFAULT_TEST;
     void'($value$plusargs("test=%s", test_name));
+    root_spacing = -1;
+    void'($value$plusargs("root_spacing=%d", root_spacing));
     if (test_name == "") begin
       $display("BENCH FAIL no +test= given");
       $display("BENCH FAIL");

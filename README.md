@@ -178,7 +178,8 @@ of each mode) to `build/handoff`. Other targets:
 `make images`, `make regfile-picture` (the register file and the plane
 lanes on the tile's global route congestion), `make model-check` (the
 reference model's unit tests and the occupancy check), `make tile-entries`
-(the tile bench's full-tree case at 24, 32 and 40 context entries) and
+(the tile bench's four full trees, and a stream of twelve with roots 0, 600
+and 790 slots apart, at 24, 32 and 40 context entries) and
 `make clock-figures` (clock insertion, clock buffers and hold buffers of both
 routed levels).
 
