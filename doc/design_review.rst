@@ -5,7 +5,9 @@ The plan was read against the requirements by engineers who had no part in
 it, working concrete cases through it. A second reading of the plan added
 cases S1 to S3. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
-by their ``+test=`` argument.
+by their ``+test=`` argument. A third reading, of the reserve cut added to
+the admission rule below ``2G`` entries, worked one and two full trees at 24
+entries through the changed specification and added cases U1 to U4.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +27,11 @@ by their ``+test=`` argument.
        entry and the last sibling reuses its run's entry. A six-level walk
        holds at most 16 entries (specification, Scheduling and admission).
      - Tile bench run ``r1_full_trees`` at 32 entries, and the entries bench
-       at 24 and 40; the model's occupancy check. The run loses no slot at
-       32 and 40 entries since the draining reserve and the root-first pick
-       (specification, Scheduling and admission); the entries bench loses 5
-       of 4,099 at 24.
+       at 24, 32 and 40; the model's occupancy check. The four-tree run loses
+       no slot at any of the three sizes since the draining reserve, the
+       root-first pick and the reserve cut (specification, Scheduling and
+       admission). Streams of trees still lose a few slots at 24 and 32
+       entries (U1, U2).
    * - R2
      - With four views, lane 0 had nine evaluations per test, so a tile
        could start a test only every 16 cycles and the unit made 500 tests
@@ -145,3 +148,47 @@ by their ``+test=`` argument.
      - None yet.
      - The occupancy model (full trees alone and in fours, 200 random mixes
        at 24 and 40 entries) and the tile bench's assertions.
+   * - U1
+     - 24 entries with the reserve cut, full trees arriving 600 slots apart
+       so that a root is always waiting. The oldest has just issued its last
+       depth-3 sibling and holds 2 entries with ``C = 12``, and the younger
+       instances hold the 12 that this leaves them, none with a last sibling
+       on top, so no one may take an entry and the slot is idle. It repeats
+       every 4,096 slots.
+     - medium, open
+     - A third cut, to runs plus 9 once no run of depth 3 or less and no
+       depth-2 test is left, removed every loss in the reviewer's model. Not
+       built: it changes the 32-entry logic (U2), which a rebuild of both
+       levels must follow.
+     - Entries bench ``r1_tree_stream`` with ``+root_spacing=600`` at 24
+       entries: 2 of 7,248 slots lost (open item ``tile_entries``).
+   * - U2
+     - The same wait at 32 entries, as built, where the cut is not built:
+       with trees 790 slots apart the younger instances hold all 16 entries
+       that the full reserve leaves them while the oldest waits for a
+       depth-0 decision.
+     - low, open
+     - Build the cut at every size, with the third step of U1. Not built,
+       for the reason in U1.
+     - Entries bench ``r1_tree_stream`` at 32 entries: 5 of 4,360 slots lost
+       with ``+root_spacing=790``, 5 with every root there from the start;
+       none at 40 entries.
+   * - U3
+     - The cut's levels were counted from 1 at the root, while the survivor
+       record counts from 0. Read in the record's numbering, the cut fires
+       while the root test is in flight, ``C`` falls below what the oldest
+       then holds, and the second oldest can take the last free entry.
+     - medium
+     - The specification states the cut on depths counted from the root
+       at 0, as the scheduler counts them.
+     - The occupancy model's check that no oldest instance holds more than
+       its ``C``, and the entries bench at 24 entries.
+   * - U4
+     - The cut's reasoning named three new runs on each level, but a
+       reachable mix holds four new runs at depth 5 after the cut, and the
+       idle slots at the three points were 1, 2 and 2, not two each.
+     - low
+     - The figures 15 and 12 are given as measured, with the search that
+       found them as the worst cases.
+     - The occupancy model's check, as U3.
+

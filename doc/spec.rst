@@ -438,24 +438,39 @@ flight. A draining instance therefore never holds more than
 * ``C - held`` otherwise.
 
 ``C`` is the instance's reserve. It is ``G``, except that with fewer than
-``2G`` entries it is cut while the instance is the oldest. An instance whose
-run on the second level has run out (no run on the first two levels and no
-first-level test in flight) can never again write a run above the third
-level, so it holds at most its runs plus 15 entries: three new runs on each
-of levels 3 to 6 and three reserved. Once the same holds for the first three
-levels, the bound is its runs plus 12. The scheduler counts that work for each
-instance as it counts the draining work, and while the instance is the oldest
-it keeps the smallest bound seen as ``C``, so ``C`` never rises. Like ``G``,
-the two bounds are measured rather than proved. The occupancy model checks at
-every step that no oldest instance holds more than its ``C``.
+``2G`` entries it is cut while the instance is the oldest. Depths here count
+from the root at 0, as the survivor record's ``level`` field does. Once an
+instance has no run of depth 0 or 1 and no root test in flight, it never
+writes a run shallower than depth 2 again, and it has never been seen to
+hold more than its runs plus 15 entries. Once it also has no run of depth 2
+and no depth-1 test in flight, the figure is its runs plus 12. The scheduler
+counts that work for each instance as it counts the draining work, and while
+the instance is the oldest it keeps the smallest bound seen as ``C``, so
+``C`` never rises. Like ``G``, the two figures are measured rather than
+proved: the occupancy model checks at every step that no oldest instance
+holds more than its ``C``, and a search over 24,047 start states found 15
+and 12 exactly as the worst cases.
 
 The cut matters at 24 entries, where the younger instances share only
 ``24 - G = 8`` entries. On a full tree the oldest issues the last sibling of
-a second-, third- or fourth-level run with nothing else left, and then waits
+a depth-1, depth-2 or depth-3 run with nothing else left, and then waits
 three slots for that test's children. With the full reserve the younger
 instances had filled their 8 entries by then, none had a last sibling on top,
-and two slots went idle at each such point. At 32 and 40 entries the cut is
-not built.
+and 1, 2 and 2 slots went idle at those points in the tile bench's four-tree
+run. At 32 and 40 entries the cut is not built.
+
+The cut does not remove every such wait. When trees keep arriving, so that
+a root is always waiting, the entries bench's ``r1_tree_stream`` run still
+finds the oldest waiting for a decision while the younger instances hold
+every entry that its reserve leaves them, none with a last sibling on top.
+It loses 2 of 7,248 slots at 24 entries with roots 600 slots apart, 5 of
+4,360 at 32 entries with roots 790 slots apart, and 5 at 32 and 1 at 24
+with all twelve roots there from the start. At 40 entries it loses none.
+The design review (U1, U2) found the case on the rules alone and proposes a
+third cut, to runs plus 9 once no run of depth 3 or less and no depth-2
+test is left, built at every size. That fix is not built, so the sustained
+rate falls short by up to 5 slots in 4,360 on such streams, and the miss is
+listed as open.
 
 The rules for taking an entry (a root, or an issue that reserves one) are:
 

@@ -52,7 +52,7 @@ are from the same runs.
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
 | same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
-| lost slots, full trees (R1) | none | 0 of 4,099 at 32 and 40 entries, 5 at 24 | tile bench, entries bench |
+| lost slots, full trees (R1) | none | four trees: 0 of 4,099 at 24, 32 and 40 entries; tree streams (`r1_tree_stream`): 2 of 7,248 at 24 entries, 5 of 4,360 at 32, none at 40, so missed (open item `tile_entries`) | tile bench, entries bench |
 | tile size | about 26,000 cells (plan), 52,000 locked | 57,267 after synthesis | tile sign-off `synth_cells` |
 | utilization | tile 52%, top 52% | tile 52% of the placed netlist, 57.5% after clock tree and hold repair; top 52.2% placed, 53.0% routed | floorplan logs, tile sign-off, top sign-off, run 22 |
 | tile aspect ratio | at most 1.5 | 1.10 (125.2 x 137.1 um) | tile sign-off |
