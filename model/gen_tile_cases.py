@@ -612,8 +612,69 @@ def resets(seed=41):
     return case
 
 
-def roots_stream(seed=51):
-    """Single-node instances, leaves or culled at the root, which must still flow at one test per slot."""
+# Child counts per level of the trees in a stream. Narrow walks often leave
+# the oldest instance without a run, so the younger ones are picked by their
+# stamps, and trees whose last level is narrow write a run in most tests, so
+# the stamps pass 2^12.
+STREAM_SHAPES = ((1, 1, 1, 1, 1), (2, 2, 2, 2, 1), (4, 1, 4, 1, 1), (4, 4, 1, 1, 1), (3, 3, 3, 1, 1),
+                 (2, 3), (1, 2, 1, 2, 1), (4, 4, 4), (2, 2, 1, 1, 1))
+
+
+def tree_stream(case, seed, count, pool=24, shapes=STREAM_SHAPES):
+    """Views and instances of a scene of compact trees, no tree walked by two instances at once.
+
+    Only views 1 to 3 are enabled, with one plane at x = 0 that every inner node straddles and every
+    leaf lies beyond. Walks therefore run to the last level and send no survivor, the survivor buffer
+    stays empty, and the bench can hold every slot in which a run is issuable to a test.
+    """
+    rng = random.Random(seed)
+    views = cm.Views()
+    views.planes[0] = case.views.planes[0]
+    views.projection = case.views.projection
+    views.norm_bound[0] = case.views.norm_bound[0]
+    for v in range(1, 4):
+        views.planes[v] = [(1, 0, 0, 0)] + [(0, 0, 0, 1 << 30)] * 5
+        views.norm_bound[v] = 1
+    views.hiz_enable = case.views.hiz_enable
+    views.depth_shift = case.views.depth_shift
+    check_views(views)
+
+    trees = []
+    for k in range(pool):
+        half = k & 1
+        counts = shapes[k % len(shapes)]
+        radius = rng.randint(1, 300)
+        centre = (0, rng.randint(-30000, 30000), rng.randint(-30000, 30000))
+        root = case.allocate(half, 1)
+        runs = [case.allocate(half, n) for n in counts]
+        case.put(root, cm.Node(cx=0, cy=centre[1], cz=centre[2], radius=radius, first_child=runs[0],
+                               child_count=counts[0], cluster_id=case.cluster()))
+        for level, (run, n) in enumerate(zip(runs, counts)):
+            leaf = level == len(runs) - 1
+            for j in range(n):
+                case.put(run + j, cm.Node(cx=-(radius + 1) if leaf else 0, cy=centre[1] + j, cz=centre[2],
+                                          radius=radius, first_child=0 if leaf else runs[level + 1],
+                                          child_count=0 if leaf else counts[level + 1],
+                                          cluster_id=case.cluster()))
+        trees.append(root)
+
+    instances = []
+    recent = []
+    for _ in range(count):
+        root = rng.choice([tree for tree in trees if tree not in recent])
+        recent = (recent + [root])[-(pool // 2):]
+        instances.append(cm.Instance(tx=0, ty=rng.randint(-1000, 1000), tz=rng.randint(-1000, 1000),
+                                     scale=rng.randint(0, 7), view_mask=rng.choice((2, 6, 14)), root=root,
+                                     instance_id=case.instance_id()))
+    return views, instances
+
+
+STREAM_INSTANCES = 170
+
+
+def roots_stream(seed=51, stream_seed=94):
+    """A stream of trees that pass stamp 2^12, then single-node instances, leaves or culled at the root,
+    which must still flow at one test per slot."""
     case = TileCase("roots_stream", seed, tile_id=1)
     case.views = scene_views(case.rng, hiz_enable=True, depth_shift=6)
     for k in range(120):
@@ -629,7 +690,10 @@ def roots_stream(seed=51):
         case.add_instance(index, translation, scale,
                           view_mask=case.rng.choice((15, 15, 1, 0, 6)))
     case.occlude_near(fraction=0.7)
-    case.settings.update(check_rate=True, credit_delay=(1, 2), window_root=8, window_tail=64)
+
+    # The stream of trees goes first, so that the rate is measured on the single nodes
+    case.scenes.append(tree_stream(case, stream_seed, STREAM_INSTANCES))
+    case.settings.update(check_rate=True, credit_delay=(1, 2), window_root=STREAM_INSTANCES + 8, window_tail=64)
     return case
 
 

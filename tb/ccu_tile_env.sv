@@ -157,6 +157,7 @@ module ccu_tile_env #(
 
   int           credits_held;
   longint       credit_due [$];
+  longint       credits_home_since;
   longint       drought_end;
 
   int unsigned  seen_tests [1024];
@@ -209,6 +210,7 @@ module ccu_tile_env #(
   int           order_checks;
   test_t        last_decided;
   logic         decided_now;
+  logic         leader_ended_now;
 
   task automatic fail(input string text);
     errors++;
@@ -369,6 +371,7 @@ module ccu_tile_env #(
     slot_used.delete();
     credits_held = 2;
     credit_due.delete();
+    credits_home_since = cycle;
     drought_end = 0;
     foreach (live[i])
       runs[live[i]].delete();
@@ -383,6 +386,7 @@ module ccu_tile_env #(
     order_lost = 1'b0;
     order_checks = 0;
     decided_now = 1'b0;
+    leader_ended_now = 1'b0;
   endtask
 
   // Issue order model
@@ -433,6 +437,7 @@ module ccu_tile_env #(
     int           count;
 
     decided_now = 1'b0;
+    leader_ended_now = 1'b0;
     while (in_flight.size() > 0 && in_flight[0].start + DECISION_CYCLES <= cycle) begin
       test = in_flight.pop_front();
       flying[test.number]--;
@@ -446,6 +451,7 @@ module ccu_tile_env #(
       if (order_held(test.number) == 0)
         for (int i = 0; i < live.size(); i++)
           if (live[i] == test.number) begin
+            leader_ended_now = i <= 1;
             live.delete(i);
             break;
           end
@@ -489,35 +495,23 @@ module ccu_tile_env #(
     return order_free() - 1 >= RESERVE - order_held(oldest);
   endfunction
 
-  // The plan saw neither the run that this cycle's decision writes nor the
-  // end of that decision's test.
+  // Roots are boosted while the oldest instance holds no run and has only
+  // sixth-level tests in flight. The plan saw neither the run that this
+  // cycle's decision writes nor the end of that decision's test.
   function automatic int order_boost_state(input int oldest);
-    int  plan_runs;
+    int   plan_runs;
     logic deep_only;
-    logic shallow;
 
     plan_runs = runs[oldest].size();
     if (decided_now && last_decided.number == oldest && pushes.exists((oldest << 11) | last_decided.position))
       plan_runs--;
     deep_only = plan_runs == 0;
-    shallow = 1'b0;
-    for (int i = 0; i < plan_runs; i++)
-      if (runs[oldest][i].depth < 5)
-        shallow = 1'b1;
     foreach (in_flight[i])
-      if (in_flight[i].number == oldest) begin
-        if (in_flight[i].depth != 5)
-          deep_only = 1'b0;
-        if (in_flight[i].depth < 4)
-          shallow = 1'b1;
-      end
-    if (decided_now && last_decided.number == oldest) begin
-      if (last_decided.depth != 5)
+      if (in_flight[i].number == oldest && in_flight[i].depth != 5)
         deep_only = 1'b0;
-      if (last_decided.depth < 4)
-        shallow = 1'b1;
-    end
-    return shallow ? 0 : deep_only ? 1 : 2;
+    if (decided_now && last_decided.number == oldest && last_decided.depth != 5)
+      deep_only = 1'b0;
+    return deep_only ? 1 : 0;
   endfunction
 
   function automatic logic order_newer(input int first, input int second);
@@ -557,6 +551,24 @@ module ccu_tile_env #(
     return 1'b0;
   endfunction
 
+  // With both credits home for more than a slot the survivor buffer is
+  // empty, so a slot that issues nothing while a run is certainly issuable
+  // lost a test.
+  task automatic order_idle();
+    int oldest;
+
+    if (live.size() == 0)
+      return;
+    oldest = live[0];
+    if (!order_known(oldest))
+      return;
+    foreach (live[i])
+      if (order_offers(live[i], oldest)) begin
+        fail($sformatf("no node issued while instance %0d offered node %0d", live[i], runs[live[i]][$].node));
+        return;
+      end
+  endtask
+
   task automatic order_pick(input int index);
     int   candidates [$];
     int   oldest;
@@ -577,9 +589,12 @@ module ccu_tile_env #(
       return;
     end
 
+    // The boost was planned before this cycle's decision, so when that
+    // decision ends the oldest or second oldest instance, the bench does not
+    // know which roots it covers.
     oldest = live[0];
-    next = (live.size() > 1) ? live[1] : -1;
-    boost = order_known(oldest) ? order_boost_state(oldest) : 2;
+    next = (live.size() > 1 && !leader_ended_now) ? live[1] : -1;
+    boost = (order_known(oldest) && !leader_ended_now) ? order_boost_state(oldest) : 2;
 
     // Instances that walk one hierarchy can offer the same node
     picked = -1;
@@ -791,6 +806,8 @@ module ccu_tile_env #(
         srv_credit <= 1'b1;
         credits_held++;
       end
+      if (credits_held != 2)
+        credits_home_since = cycle;
     end
   end
 
@@ -809,6 +826,8 @@ module ccu_tile_env #(
         order_admissions();
         if (nrq_valid)
           order_pick(int'(nrq_index));
+        else if (phase == tile_id + PHASE_OFFSET && cycle - credits_home_since > 8)
+          order_idle();
       end
 
       if (nrq_valid) begin

@@ -64,7 +64,7 @@ are from the same runs.
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.18%, top 0.89% (VDD), sum 1.07% | sign-off `ir` and `make ir-sum` on runs 16 and 22 |
 | power | none set | tile 12.7 mW, top 174.2 mW with tiles | sign-off `power`, runs 16 and 22 |
 | DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182 on run 16, top on run 22; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
-| mutants | 85% (all), 70% (control) | tile 86.7% / 90%; top 86.7% / 75% | sign-off `mutants`, runs 16 and 22 |
+| mutants | 85% (all), 70% (control) | tile 90% / 95%; top 86.7% / 75% | sign-off `mutants` (tile in CI, top on run 22) |
 | scan chains | within one clock, at most 2,000 flops | 36 chains, 68,615 flops, longest 1,975, each shifts through | `make scan-shift`, runs 21 and 22 |
 | register file | cell count and placed box in each tile | 7,303 cells with the read, bypass and write logic; box 42.8 x 72.6 um from (58.6, 3.8) um of the tile, placed in all eight tiles; global route has no overflow there (`runs/ccu_tile_regfile.png`) | `make regfile-report`, tile run 21, top run 22 |
 | coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.5% | sign-off `coverage`, runs 16 and 22 |
@@ -138,6 +138,25 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   tiles' age stamps and so the issue order, which the specification leaves
   open in part (interface, Where requests meet), and no run has shown them
   at the ports.
+- The tile's mutation check catches 27 of 30 mutants over all modules and
+  19 of 20 in the control draw. Of the four survivors, one changes only
+  what the specification leaves free: bit 3 of `sts_hiz_cycles` toggling
+  between `sts_hiz_valid` pulses, which the interface defines only with
+  its pulse and the top reads only then. One changes the pick only when
+  two offers' stamps differ by exactly 4,096 (bit 12 of one stamp
+  difference held at 0), which needs a run to wait while 4,096 later runs
+  are written. No run of the bench reaches that. Two rewrite the stamp of
+  one entry (entry 28 in every cycle, entry 26 at every child run). A stamp
+  is read only when an instance goes back to a run below its newest, and it
+  orders only instances other than the oldest. Any instance but the oldest
+  takes an entry only in a slot where the oldest has no run and so holds at
+  most 3 entries, and the rule that keeps the oldest's reserve of 16 then
+  leaves at most 19 in use. Entries 26 and 28 therefore go only to the
+  oldest instance, or to
+  the second oldest while the oldest drains, and the mutants show only if
+  the second oldest then builds on that entry and comes back to it before
+  the oldest ends, in a slot where a third instance offers. This was
+  reasoned, not proved, and streams of full trees built to reach it did not.
 - The route fix mends only the slow corner's slew and the fast corner's
   hold on the clean-up's wires; a capacitance miss there would stay.
 - The Hi-Z test rarely culls, because view 0's single norm bound also covers
