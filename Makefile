@@ -40,7 +40,8 @@ endef
 
 .PHONY: model-check tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
 	route-tile groute-tile droute-tile eco-route-tile finish-tile abstract-top handoff eco-route-top route-fix-top groute-top droute-top finish-top route-top \
-	synth-top floorplan-top place-top clock-top images regfile-picture early check-floorplan ci clean FORCE
+	synth-top floorplan-top place-top clock-top images regfile-picture early early-tile early-top check-floorplan \
+	ci ci-tile ci-top clean FORCE
 
 all: place-tile place-top
 
@@ -231,9 +232,14 @@ regfile-picture: regfile-report
 # CI does not place the top, so its early run reads the netlist unless
 # told otherwise (TOP_EARLY=build/kratie_ccu/place.odb).
 TOP_EARLY := $(TOP)/synth.v
-early: place-tile synth-top
-	$(SIGNOFF) run signoff/ccu_tile.toml --early $(TILE)/place.odb
-	$(SIGNOFF) run signoff/kratie_ccu.toml --early $(TOP_EARLY)
+EARLY_JOBS := $(shell nproc)
+early: early-tile early-top
+
+early-tile: place-tile
+	$(SIGNOFF) run signoff/ccu_tile.toml -j $(EARLY_JOBS) --early $(TILE)/place.odb
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/kratie_ccu.toml -j $(EARLY_JOBS) --early $(TOP_EARLY)
 
 # The top's database comes from place-top, which CI leaves out.
 CHECK_LEVELS := ccu_tile kratie_ccu
@@ -242,14 +248,23 @@ check-floorplan: place-tile
 	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl | tee build/$$level/check_floorplan.log | grep -E '^(ok|FAIL)|failed' || exit 1; \
 	done
 
-# Coverage joins at RTL freeze. The tile's mutation and coverage checks
-# need every tile run to pass, and one is listed as open (signoff/pending).
-ci: model-check
-	$(SIGNOFF) run signoff/ccu_tile.toml --only lock,design,bench,coverage --out build/ci/tile
-	$(SIGNOFF) run signoff/kratie_ccu.toml --only lock,design,bench,mutants,coverage --out build/ci/top
-	$(MAKE) place-tile
-	$(MAKE) early
-	$(MAKE) check-floorplan CHECK_LEVELS=ccu_tile
+# CI runs the model check, both levels' bench checks and the tile flow side
+# by side. The two signoff runs share the cores, most of them for the top's
+# mutants, and the flow keeps its own four threads. Every step runs (-k),
+# and make fails if any one failed.
+CORES := $(shell nproc)
+CI_TILE_JOBS := $(shell echo $$(( $(CORES) >= 10 ? $(CORES) / 5 : 1 )))
+CI_TOP_JOBS := $(shell echo $$(( $(CORES) > $(CI_TILE_JOBS) ? $(CORES) - $(CI_TILE_JOBS) : 1 )))
+
+ci:
+	$(MAKE) --no-print-directory -k -j 6 -O CHECK_LEVELS=ccu_tile EARLY_JOBS=2 \
+	  model-check ci-tile ci-top early-tile early-top check-floorplan
+
+ci-tile:
+	$(SIGNOFF) run signoff/ccu_tile.toml -j $(CI_TILE_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/tile
+
+ci-top:
+	$(SIGNOFF) run signoff/kratie_ccu.toml -j $(CI_TOP_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/top
 
 # The project's own checks beside the signoff command. Each prints one PASS
 # or FAIL line and exits non-zero on a miss.

@@ -182,8 +182,10 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff` on both levels for the lock, the design description, the
-benches and coverage, the mutation check on the top, the tile flow through
-placement, the early sign-off checks of both levels and the floorplan check.
+benches, the mutation check and coverage, the tile flow through placement,
+the early sign-off checks of both levels and the floorplan check. These run
+side by side (make `-j`), every one to its end, and `make ci` fails if any
+one failed.
 
 `make signoff` builds both levels to GDS (`make finish-top` and
 `make abstract-tile` for the tile's views), runs `signoff` on each, and runs
