@@ -91,3 +91,10 @@ CI was run at commit 4f65c16 in a fresh clone with an empty build folder
 and an empty HOME (``bash .ci/run``, ``CI=true``): exit 0 after 32
 minutes, beside the clean rebuild's top sign-off, which the kernel stopped
 for memory during it (run 21).
+
+CI was run at commit 5c19e32, which runs its steps side by side and adds the
+tile's mutation check, in a fresh clone with an empty build folder and an
+empty HOME (``bash .ci/run``, ``CI=true``), held to four cores: exit 0 after
+40 minutes, of which the top's mutation check took all 40 and the tile flow
+through the early check 18. The same steps without the tile's mutants, one
+after another on the same four cores at commit 06b7623, took 48 minutes.
