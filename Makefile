@@ -38,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: model-check tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
+.PHONY: model-check model-sharing tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
 	route-tile groute-tile droute-tile eco-route-tile finish-tile abstract-top handoff eco-route-top route-fix-top groute-top droute-top finish-top route-top \
 	synth-top floorplan-top place-top clock-top images regfile-picture early early-tile early-top check-floorplan \
 	ci ci-tile ci-top clean FORCE
@@ -344,6 +344,11 @@ clean:
 model-check:
 	python3 -m unittest discover -s model -p "test_*.py"
 	python3 model/ccu_occupancy.py
+
+# The sharing search with two instances takes about two minutes, so it stays out of CI.
+model-sharing:
+	python3 model/ccu_occupancy.py --sharing
+
 
 # Tile bench across the accepted entry range: the four full trees, then a
 # stream of twelve whose roots arrive a fixed number of slots apart

@@ -144,10 +144,19 @@ entries through the changed specification and added cases U1 to U4.
        on a proof. With several instances in a tile, one instance's runs can
        stack out of level order, so the per-level argument of the plan does
        not hold as stated.
-     - medium, open
-     - None yet.
-     - The occupancy model (full trees alone and in fours, 200 random mixes
-       at 24 and 40 entries) and the tile bench's assertions.
+     - medium
+     - No design change. The bound is now searched, not measured. One walk
+       in which any slot may pass without an issue covers every instance in
+       any mix, and over every tree of up to six levels and four children it
+       holds at most 16 entries. The sharing rules without the reserve cut
+       of U1, searched with up to two instances at 24 entries, never
+       over-commit, break an invariant or deadlock (specification,
+       Scheduling and admission). The search does not yet follow the cut
+       that the scheduler now applies below 32 entries.
+     - The occupancy model's walk search in ``make model-check``, with a unit
+       test that sees it fail at ``G = 15`` on a 29-node tree; its sharing
+       search in ``make model-sharing`` (1,452,091 states); the tile bench's
+       assertions.
    * - U1
      - 24 entries with the reserve cut, full trees arriving 600 slots apart
        so that a root is always waiting. The oldest has just issued its last

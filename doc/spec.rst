@@ -415,11 +415,18 @@ four-child tree the peak is reached with one level-1 run, three runs at each
 of levels 2 to 5 (one from each parent in flight) and three reserved
 entries. When instances share a tile the runs of one instance can stack out of
 level order (a level-4 run above a level-5 run, or four runs on one level),
-so we do not rely on a per-level count. The bound is measured instead: the
-occupancy model runs full trees alone and in fours, and 200 random mixes of
-one to eight instances at 24 and 40 entries, and no instance ever holds more
-than 16 entries. That is a measurement, not a proof, and it is listed as such
-in the design review.
+so a per-level count proves nothing there. The bound comes from an
+exhaustive search in the occupancy model instead. Inside an instance the
+pick always takes the newest run, and a slot in which the instance does not
+issue (another instance won the pick, the sharing rules held it back, or the
+launcher stalled the tile) only shifts its timing. One walk in which any slot
+may pass without an issue therefore covers every instance in every mix. Over
+every tree of up to six levels and up to four children a node, with culled
+nodes and dropped children as leaves, and every pattern of such slots, the
+most entries a walk holds is exactly 16. It is reached with an issue in
+every slot, by the full tree and by a 29-node tree whose root has four
+children, three of which head a chain of two-child nodes (one child a leaf)
+down to the sixth level. With ``G = 15`` the search fails on that tree.
 
 Sharing the file between instances needs more than a count of free entries
 (design review S1). The tile therefore orders its instances by age and keeps
@@ -446,8 +453,8 @@ hold more than its runs plus 15 entries. Once it also has no run of depth 2
 and no depth-1 test in flight, the figure is its runs plus 12. The scheduler
 counts that work for each instance as it counts the draining work, and while
 the instance is the oldest it keeps the smallest bound seen as ``C``, so
-``C`` never rises. Like ``G``, the two figures are measured rather than
-proved: the occupancy model checks at every step that no oldest instance
+``C`` never rises. Unlike ``G``, the two figures are measured rather than
+searched: the occupancy model checks at every step that no oldest instance
 holds more than its ``C``, and a search over 24,047 start states found 15
 and 12 exactly as the worst cases.
 
@@ -490,7 +497,20 @@ unchanged, and takes by the others meet the full rule, which implies both.
 When the oldest instance ends, ``held(oldest) = 0``, so the second invariant
 gives ``free >= G - held(second)``, the full cover for the new oldest. The
 oldest can therefore always finish, and the file is never over-committed.
-``G`` itself stays the measured bound above.
+``G`` is the searched bound above.
+
+A second search runs these rules as the scheduler evaluates them (the plan
+before the decision, the counts of an issue one cycle late) over every path
+with up to two instances in a 24-entry file, with launcher back-pressure in
+any slot and roots admitted whenever the rule allows. Each instance is
+reduced to its counts of runs and tests in flight and the kind of its newest
+run, and a path is followed only while every instance's reduced state is one
+that some walk reaches. No path over-commits the file, breaks either
+invariant or leaves runs that nothing can issue (1,452,091 states), and the
+file fills to all 24 entries. The search follows the rules without the
+reserve cut, which the scheduler applies below ``2G`` entries, so at 24
+entries it covers the rules as they stood before the cut. Three and four
+instances rest on the invariants alone.
 
 Each instance offers only its newest run, which keeps the order inside an
 instance strictly newest-first and so keeps the bound ``G``. The pick takes

@@ -198,7 +198,9 @@ of each mode) to `build/handoff`. Other targets:
 `make place-tile`, `make place-top`, `make early`, `make check-floorplan`,
 `make images`, `make regfile-picture` (the register file and the plane
 lanes on the tile's global route congestion), `make model-check` (the
-reference model's unit tests and the occupancy check), `make tile-entries`
+reference model's unit tests and the occupancy check with its exhaustive
+walk search), `make model-sharing` (the exhaustive search of the sharing
+rules with two instances, about two minutes, not in CI), `make tile-entries`
 (the tile bench's four full trees, and a stream of twelve with roots 0, 600
 and 790 slots apart, at 24, 32 and 40 context entries) and
 `make clock-figures` (clock insertion, clock buffers and hold buffers of both
