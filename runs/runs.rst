@@ -98,3 +98,10 @@ empty HOME (``bash .ci/run``, ``CI=true``), held to four cores: exit 0 after
 40 minutes, of which the top's mutation check took all 40 and the tile flow
 through the early check 18. The same steps without the tile's mutants, one
 after another on the same four cores at commit 06b7623, took 48 minutes.
+
+CI was run at commit c597e1d in a fresh clone with an empty build folder
+and an empty HOME (``bash .ci/run``), held to eight cores with
+``taskset -c 7-14`` while run 23's top flow used the others: exit 0 after
+1,226 s (20.4 minutes). The top's mutation check took 1,222 s of it and
+the tile's 662 s; tile survivors 0, 9, 21 and 105, top survivors as listed
+in the README.
