@@ -9,8 +9,9 @@ source flow/lib/report.tcl
 # had three loads over the slow corner's slew limit and one hold endpoint
 # 1.8 ps short at the fast corner, none of them visible to the clean-up.
 # Here every net is extracted, and each miss gets one buffer:
-# - a load whose slew at the slow corner is over the level's slew bound gets
-#   a buffer midway between its driver and the far loads, which it drives;
+# - a load whose slew at the slow corner is over the level's slew bound, or
+#   a net whose driver is over its capacitance limit, gets a buffer midway
+#   between its driver and the nearest such load, which drives the far loads;
 # - a hold endpoint under the level's hold bound at the fast corner gets a
 #   buffer in front of its pin, if its setup slack can take one.
 # The bounds are the level's route_fix setting (setup.tcl), in ps.
@@ -71,6 +72,24 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   if {[get_property $pin slew_max] > $slew_bound
       && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ni $sram_masters} {
     dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+
+# Capacitance: a driver over its limit, such as a tile output over the
+# load that its view allows, has its far loads moved behind a buffer in the
+# same way. Run 23's top left one tile output at 34.4 fF against 32.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+foreach line [split $capacitance_report "\n"] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set driver [get_pins [lindex $line 0]]
+  set net_name [get_full_name [get_nets -of_objects $driver]]
+  if {![dict exists $slow_loads $net_name]} {
+    puts "route fix: capacitance over the limit at [lindex $line 0] ([lindex $line 2] fF)"
+    dict set slow_loads $net_name [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   }
 }
 
