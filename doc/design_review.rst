@@ -88,8 +88,8 @@ entries through the changed specification and added cases U1 to U4.
      - Budgets count from the mean clock arrival. A port register's offset
        comes out of its own port paths' slack, which sign-off times with the
        real arrival (derived under Clock trees in the specification). The
-       flow aims at 30 ps; run 22's worst was 32.3 ps early, on input paths
-       with 303.9 ps of setup to spare.
+       flow aims at 30 ps; run 23's worst was 31.0 ps early, on input paths
+       with 301.3 ps of setup to spare.
      - Sign-off checks ``sdc`` and ``clocks`` in mode ``func`` at every
        corner.
    * - R9

@@ -1,18 +1,18 @@
 Kratie-CCU integration notes
 ============================
 
-Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 535.032 x
+Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 534.816 x
 548.370 um, that contains eight copies of the hardened tile ``ccu_tile`` and
 ten SRAMs. The chip places one macro per graphics cluster. Every port is
 registered inside the macro, and the macro has one supply pair. Figures for
-the top come from run 22 and those for the tile from run 21, as numbered in
+both levels come from run 23, the release build, as numbered in
 the run table. Where a figure is read from a view, the view is the one
 written by that run.
 
 Pins
 ----
 
-The table is read from the abstract of run 22 (``kratie_ccu.lef``). Pin
+The table is read from the abstract of run 23 (``kratie_ccu.lef``). Pin
 shapes are 0.4 um deep at the outline and as wide as their layer's minimum
 width (0.018 um on M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), each on
 a track of its layer. Within one group the pins are dealt to the layers in
@@ -22,18 +22,18 @@ column gives the mean step between pins on one layer.
 ================== ====== ============================== ============ ===== ==============
 interface          edge   position along the edge (um)   layers       pins  pitch per layer
 ================== ====== ============================== ============ ===== ==============
-``lch_``           north  x 262.59 to 272.42             M3, M5, M7   130   0.229 um
-``gfe_``           south  x 262.59 to 268.68             M3, M5, M7   130   0.142 um
-``dpu_``           south  x 268.86 to 272.41             M3, M5, M7   76    0.142 um
+``lch_``           north  x 262.38 to 272.42             M3, M5, M7   130   0.233 um
+``gfe_``           south  x 262.38 to 268.61             M3, M5, M7   130   0.145 um
+``dpu_``           south  x 268.81 to 272.41             M3, M5, M7   76    0.144 um
 ``axi_``           west   y 139.69 to 408.66             M4, M6       324   1.666 um
 ``apb_``           east   y 140.89 to 400.96             M4, M6       81    6.502 um
-clocks             south  ``clk`` at x 268.72            M5           1     between ``gfe_`` and ``dpu_``
+clocks             south  ``clk`` at x 268.67            M5           1     between ``gfe_`` and ``dpu_``
 \                  east   ``pclk`` at y 404.24           M6           1     north of the ``apb_`` pins
-resets             south  ``rst_n`` at x 268.75          M7           1     between ``gfe_`` and ``dpu_``
+resets             south  ``rst_n`` at x 268.69          M7           1     between ``gfe_`` and ``dpu_``
 \                  east   ``presetn`` at y 407.48        M4           1     north of the ``apb_`` pins
-scan               south  x 127.49 to 137.20             M3, M5, M7   32    0.94 um
-\                  south  x 397.74 to 407.53             M3, M5, M7   40    0.75 um
-\                  south  ``scan_en`` at x 268.82        M3           1     between ``gfe_`` and ``dpu_``
+scan               south  x 127.45 to 137.10             M3, M5, M7   32    0.93 um
+\                  south  x 397.70 to 407.39             M3, M5, M7   40    0.75 um
+\                  south  ``scan_en`` at x 268.75        M3           1     between ``gfe_`` and ``dpu_``
 power              face   22 straps per net              M9           2     25 um per net
 ================== ====== ============================== ============ ===== ==============
 
@@ -41,7 +41,7 @@ The launcher pins fill the north end of the 10 um channel between tiles 1
 and 2, and the south row of 209 pins (``gfe_``, ``dpu_``, ``clk``,
 ``rst_n``, ``scan_en``) fills the south end of the channel between tiles 5
 and 6. These are the densest windows on the macro, three layers at
-0.142 um each on the south edge. The scan pins
+0.145 um each on the south edge. The scan pins
 sit in the channels between tiles 4 and 5 (chains 0 to 7 and 16 to 23) and
 between tiles 6 and 7 (chains 8 to 15 and 24 to 35). ``axi_`` and ``apb_``
 span the spine, whose height is that of the west and east edges less the
@@ -50,7 +50,7 @@ two tile rows.
 Blocked layers and halo
 -----------------------
 
-The obstructions of the run 22 abstract cover the whole outline on M1 to M9 (and on the
+The obstructions of the run 23 abstract cover the whole outline on M1 to M9 (and on the
 threshold implant layers). The macro routes its signals on M2 to M7 and its
 grid on M1, M2 and M5 to M9, and nothing of the chip can be routed across
 it. Its supply pins are reached from the Pad layer above M9.
@@ -106,12 +106,12 @@ sign-off measures it, which is where the port budgets count from.
 corner    ``clk`` tree path,     ``clk`` port     ``pclk`` tree path,    ``pclk`` port
           min to max (ps)        registers, mean  min to max (ps)        registers, mean
 ========= ====================== ================ ====================== ================
-SS        515.5 to 718.1         614.7            139.8 to 182.6         166.4
-TT        400.5 to 548.9         472.2            110.6 to 145.4         129.7
-FF        336.7 to 450.4         391.1            95.0 to 125.1          109.6
+SS        355.1 to 767.2         635.6            137.7 to 172.0         163.8
+TT        281.0 to 586.2         487.5            108.7 to 132.6         127.2
+FF        352.5 to 480.7         403.3            93.1 to 111.1          107.1
 ========= ====================== ================ ====================== ================
 
-All figures are from run 22 (views ``kratie_ccu_slow``, ``_typical`` and
+All figures are from run 23 (views ``kratie_ccu_slow``, ``_typical`` and
 ``_fast``, and the sign-off ``clocks`` check). The chip's clock tree must
 bring ``clk`` to the macro's pin earlier than to the chip flops that talk to
 the macro, by the port registers' mean, as our top does for its tiles. The
@@ -151,21 +151,21 @@ A port register away from the mean takes its offset from the slack of its
 own port paths, which sign-off times with the register's real arrival. The
 flow aims at 30 ps, and sign-off's own check allows 5% of the period
 (62.5 ps for ``clk``, 500 ps for ``pclk``). The specification's section on
-clock trees derives what the budgets need. Run 22 measured the following.
+clock trees derives what the budgets need. Run 23 measured the following.
 
 ============ ======================================== ============== ========
 corner       worst port register (of 594 on ``clk``   from the mean  allowed
              and 79 on ``pclk``)
 ============ ======================================== ============== ========
-``clk`` SS   ``u_hiz_xbar.bank_write_data_reg[34]``   32.3 ps early  62.5 ps
-``clk`` TT   ``u_reset.u_apb_sync.meta_reg``          28.2 ps late   62.5 ps
-``clk`` FF   ``u_reset.u_apb_sync.meta_reg``          24.7 ps late   62.5 ps
-``pclk`` SS  ``u_apb_slave.write_data_reg[4]``        23.8 ps late   500 ps
+``clk`` SS   ``u_feeder.arrival_fields_reg[20]``      31.0 ps early  62.5 ps
+``clk`` TT   ``u_feeder.arrival_fields_reg[20]``      22.8 ps early  62.5 ps
+``clk`` FF   ``u_feeder.arrival_fields_reg[20]``      18.3 ps early  62.5 ps
+``pclk`` SS  ``u_apb_slave.apb_prdata_reg[22]``       10.2 ps early  500 ps
 ============ ======================================== ============== ========
 
 Sign-off's check passes at every corner. At SS the flow's 30 ps is missed by
-2.3 ps on registers whose input paths keep at least 303.9 ps of setup, and
-the tightest port paths keep 58.4 ps of setup and 61.4 ps of hold.
+1.0 ps on registers whose input paths keep at least 301.3 ps of setup, and
+sign-off's tightest port paths keep 50.9 ps of setup and 13.8 ps of hold.
 
 The views' port arcs contain the insertion, because they are measured from
 the clock pin. For example, the latest launcher output leaves 781 ps after
@@ -244,14 +244,14 @@ The limit is 3% per rail, shared between the levels, since their drops add.
 ============== ====== ================ ================ ===================
 level          share  ``VDD``          ``VSS``          run
 ============== ====== ================ ================ ===================
-``ccu_tile``   1%     0.177%           0.177%           tile run 21
-``kratie_ccu`` 2%     0.888% (6.21 mV) 0.853% (5.97 mV) run 22
-sum            3%     1.065%           1.030%           ``make ir-sum`` on
+``ccu_tile``   1%     0.181%           0.221%           run 23
+``kratie_ccu`` 2%     0.846% (5.92 mV) 0.832% (5.83 mV) run 23
+sum            3%     1.027%           1.053%           ``make ir-sum`` on
                                                         both
 ============== ====== ================ ================ ===================
 
-The drop is computed at TT (0.7 V) with the workload's power, 174.2 mW for
-the macro in run 22, and the SRAMs at the specification's 3 mW (256x64) and
+The drop is computed at TT (0.7 V) with the workload's power, 174.4 mW for
+the macro in run 23, and the SRAMs at the specification's 3 mW (256x64) and
 5 mW (256x128). The drop from the chip's supply to the straps adds to these
 figures.
 
@@ -331,18 +331,24 @@ Known limits of this release
      - Norm bound about 2,700 for a 3840-pixel target. No run measures the
        cull rate.
      - Design review T1, open
-   * - The context bound of 16 entries per walk is measured, not proved.
-     - No instance above 16 entries in the occupancy model's full trees and
-       200 random mixes at 24 and 40 entries.
-     - Design review T2, open
-   * - Flat timing across both levels finds one load over the cells' slew
-       limit. It is the only load of tile 5's ``scan_out[0]``, 113 um from
-       the pin. Timed through the tile's view, as the flow and sign-off time
-       it, the load is under the limit.
-     - ``place16346/A`` at 328 ps against 320 ps. Setup +39.5 ps and hold
-       +3.8 ps pass.
-     - ``make flat-timing``, run 22 (open item ``flat_timing``)
-   * - The worst port register sits further from the mean than the plan's
+   * - The context bound of 16 entries per walk is searched over every tree
+       of six levels and four children, but the sharing rules are searched
+       only with up to two instances and without the reserve cut.
+     - Peak 16 entries in the walk search; 1,452,091 states of the sharing
+       search at 24 entries.
+     - Design review T2
+   * - Streams of full trees lose a few test slots while a root waits,
+       because the oldest instance waits for a decision while the younger
+       ones hold every entry that its reserve leaves them.
+     - 5 of 4,360 slots at 32 entries (roots 790 slots apart), 2 of 7,248
+       at 24, none at 40.
+     - ``make tile-entries``, design review U1 and U2 (open item
+       ``tile_entries``)
+   * - The outline is one placement site narrower than the frozen one,
+       inside the locked die-area goal.
+     - 534.816 x 548.370 um against 535.032 x 548.370 um.
+     - Run 23 (open item ``outline``)
+   * - The worst port register sits further from the mean than the flow's
        30 ps (Port timing above).
-     - 32.3 ps early at SS, against 62.5 ps allowed by sign-off.
-     - Sign-off ``clocks``, run 22
+     - 31.0 ps early at SS, against 62.5 ps allowed by sign-off.
+     - Sign-off ``clocks``, run 23

@@ -328,8 +328,7 @@ The newest run is found by a 16-bit creation stamp per run, compared modulo
 2^16. Six-level walks keep two live stamps far closer than 2^15. Entries are thus consumed only at root admission and
 at an issue that reserves a new entry.
 
-In the routed tile (tile run 21, placed in the top of top run 22) the file
-is 7,303 cells. Synthesis flattens the tile, so only the storage flops and
+In the routed tile of run 23 the file is 7,274 cells. Synthesis flattens the tile, so only the storage flops and
 clock gates keep the ``u_ctx_rf`` name, and ``make regfile-report`` finds
 the rest in the netlist. It follows the storage flops' outputs forward
 through logic to the read outputs (``rd_data``, ``rd_bypass``) or to the
@@ -345,40 +344,39 @@ part                                                cells
 =================================================== =======
 storage flops (45 stored bits x 32 entries)         1,440
 clock gates                                         64
-buffers of the gated clocks                         376
+buffers of the gated clocks                         377
 read and bypass paths                               1,564
-write data, write and read decode, bypass compare   3,859
-total                                               7,303
+write data, write and read decode, bypass compare   3,829
+total                                               7,274
 =================================================== =======
 
-Left out are 53 cells whose outputs also reach the scheduler, the result
+Left out are 52 cells whose outputs also reach the scheduler, the result
 buffer or the survivor compaction (buffers and a few enable gates), and the
-1,278 hold buffers on the scan path between the file's flops. Without its
-clock buffers the file is 6,927 cells, close to the 7,373 of the first
+1,494 hold buffers on the scan path between the file's flops. Without its
+clock buffers the file is 6,897 cells, close to the 7,373 of the first
 synthesis, which kept the hierarchy.
 
-The cells cover 1,132 um2. Their box runs from (58.64, 3.78) to
-(101.47, 76.41) um of the tile, 42.82 x 72.63 um or 18% of the tile. Below
-14.0 um it holds only two fan-out buffers of the write data (on
-``root[53]`` and ``late_first_child[4]``). In the top the box is at:
+The cells cover 1,130 um2. Their box runs from (52.65, 5.94) to
+(103.19, 70.74) um of the tile, 50.54 x 64.80 um or 19% of the tile. In the
+top the box is at:
 
 ====== ====== ======================== ===================================
 tile   orient origin (um)              register file box (um)
 ====== ====== ======================== ===================================
-0      R0     (2.160, 409.050)         (60.80, 412.83) to (103.63, 485.46)
-1      R0     (137.376, 409.050)       (196.02, 412.83) to (238.84, 485.46)
-2      R0     (272.448, 409.050)       (331.09, 412.83) to (373.91, 485.46)
-3      R0     (407.664, 409.050)       (466.31, 412.83) to (509.13, 485.46)
-4      MX     (2.160, 2.160)           (60.80, 62.86) to (103.63, 135.49)
-5      MX     (137.376, 2.160)         (196.02, 62.86) to (238.84, 135.49)
-6      MX     (272.448, 2.160)         (331.09, 62.86) to (373.91, 135.49)
-7      MX     (407.664, 2.160)         (466.31, 62.86) to (509.13, 135.49)
+0      R0     (2.160, 409.050)         (54.81, 414.99) to (105.35, 479.79)
+1      R0     (137.232, 409.050)       (189.88, 414.99) to (240.43, 479.79)
+2      R0     (272.448, 409.050)       (325.10, 414.99) to (375.64, 479.79)
+3      R0     (407.520, 409.050)       (460.17, 414.99) to (510.71, 479.79)
+4      MX     (2.160, 2.160)           (54.81, 68.53) to (105.35, 133.33)
+5      MX     (137.232, 2.160)         (189.88, 68.53) to (240.43, 133.33)
+6      MX     (272.448, 2.160)         (325.10, 68.53) to (375.64, 133.33)
+7      MX     (407.520, 2.160)         (460.17, 68.53) to (510.71, 133.33)
 ====== ====== ======================== ===================================
 
-The placer puts the four plane lanes (18,329 cells) west of the file, so
-only 157 lane cells are in the file's box. Trimmed by 2% of their cells on
-each side, the lanes span (16.1, 20.9) to (68.9, 132.7) um and meet the
-file's box in a strip 10.3 um wide. Global route has no overflow. Per gcell
+The placer puts the four plane lanes (18,331 cells) west of the file, so
+only 540 lane cells are in the file's box. Trimmed by 2% of their cells on
+each side, the lanes span (17.3, 21.5) to (69.1, 132.7) um and meet the
+file's box in a strip 16.5 um wide. Global route has no overflow. Per gcell
 we take the busier direction's usage over its capacity. The router counts
 its 25% derating and the blockages as used, so an empty gcell reads about
 25%:
@@ -387,9 +385,9 @@ its 25% derating and the blockages as used, so an empty gcell reads about
 region              mean   90th percentile gcells at 80% or more
 =================== ====== =============== =====================
 tile                56%    72%             3.7%
-register file box   64%    79%             7.8%
-lanes, trimmed      55%    70%             2.0%
-strip of both       61%    75%             4.8%
+register file box   63%    78%             7.3%
+lanes, trimmed      55%    70%             2.2%
+strip of both       59%    74%             3.4%
 =================== ====== =============== =====================
 
 Congestion is thus highest in the file's own box, and the lanes sit beside
@@ -717,14 +715,15 @@ of its input paths and from the hold of its output paths, and a late one
 takes d ps from the other two. Sign-off times every port path with its
 register's real arrival, so a budget holds for every register whose own
 port paths keep positive slack, and the offset that a register can take is
-that slack. In run 22 the tightest port paths kept 58.4 ps of setup at SS
-(``lch_credit`` into ``u_survivor.credit_returned_reg``) and 61.4 ps of hold
-at FF (``apb_pslverr``), so no offset broke a budget and every port register
-could move a further 58 ps before one did. The registers beyond the plan's
-30 ps were the depth unit's write-data registers in ``u_hiz_xbar``, up to
-32.3 ps early, whose input paths kept at least 303.9 ps of setup at SS and
-which drive no output. The 30 ps is therefore a target of the clock ECO, not
-a bound that the budgets need, and sign-off's own check holds every offset
+that slack. In run 23 the tightest port paths kept 45.9 ps of setup at SS
+(``lch_credit`` into ``u_survivor.credit_returned_reg``, flow timing; 50.9 ps
+at sign-off) and 19.1 ps of hold at FF (``gfe_data[8]`` into
+``u_feeder.arrival_fields_reg[8]``, 13.8 ps at sign-off), so no offset broke
+a budget. The registers beyond the plan's 30 ps were the feeder's arrival
+registers, up to 31.0 ps early at sign-off, whose input paths kept at least
+301.3 ps of setup at SS and which drive no output (run 22: the depth unit's
+write-data registers, 32.3 ps early). The 30 ps is therefore a target of the
+clock ECO, not a bound that the budgets need, and sign-off's own check holds every offset
 within 62.5 ps.
 
 APB registers
@@ -795,7 +794,11 @@ routed tile stands at 57% of its core.
 The top's width is four tiles and three 10 um channels, 4 x 125.176 + 3 x 10
 = 530.7 um of core, and the spine takes the height that 52% leaves:
 544.05 - 2 x 137.11 = 269.8 um, far more than the 84 um of a staging SRAM.
-These outlines are the goal for ``die_area_um2`` from here on.
+These outlines are the goal for ``die_area_um2`` from here on. The
+floorplan scripts still size the core from the synthesized area, so run 23,
+whose scheduler changed, came out one placement site (0.054 um) narrower
+in the tile and 0.216 um narrower at the top, inside the goals but off the
+frozen outline. That is listed as open.
 
 The launcher budget leaves 1.25 - 0.8125 - 0.037 = 0.40 ns from the queue
 output flops to the north pins. The queue output flops therefore sit at the

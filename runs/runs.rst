@@ -8,7 +8,7 @@ until a level is routed. "Working tree" marks runs on files that were changed
 again before the commit named.
 
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
-#   level      commit    stage          WNS (ps)  TNS (ps) hold slow/fast overflow DRC   cells, area
+#   level      commit    stage          WNS (ps)  TNS (ps) hold SS / FF  overflow DRC   cells, area
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 1   ccu_tile   working   place          -171.2    -3059.1  8.3 / -0.2                    62,541 synthesized, 34% SLVT
                 tree,
@@ -68,6 +68,14 @@ again before the commit named.
                          extracted                                                       pin slew limits; 500,143
                                                                                          with fill, 52.8%; flat
                                                                                          timing: 1 slew miss
+23  ccu_tile   b6e1522,  clean rebuild  +13.3     0        +14.9 / +5.2  0        0     make signoff in a fresh
+               aec52a7   to GDS                                                          clone; rtl failed, then
+                                                                                         SIGNOFF PASS at aec52a7;
+                                                                                         65,249 placed, 57.6%
+23  kratie_ccu b6e1522,  clean rebuild  +50.9     0        +18.6 / +13.8 0        0     one capacitance miss,
+               3065c09   to GDS, route                                                   then SIGNOFF PASS after
+                         fix again                                                       the route fix; flat timing
+                                                                                         passes; 52.9%
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -75,7 +83,8 @@ tree (runs 9, 11 and 13), routing and the routed-database ECO (runs 10 to 12 and
 first sign-off of the tile (runs 10 and 12), first sign-off of the top
 (run 14), decap fill and the top's routed clock ECO (runs 15 and 16), the
 top's slew margin, the route fix and a clean rebuild (runs 17 to 20), tile
-pin limits and a full clean rebuild (runs 21 and 22).
+pin limits and a full clean rebuild (runs 21 and 22), output buffers at
+the tile pins and the release build (run 23).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's
