@@ -30,8 +30,8 @@ entries through the changed specification and added cases U1 to U4.
        at 24, 32 and 40; the model's occupancy check. The four-tree run loses
        no slot at any of the three sizes since the draining reserve, the
        root-first pick and the reserve cut (specification, Scheduling and
-       admission). Streams of trees still lose a few slots at 24 and 32
-       entries (U1, U2).
+       admission), and with the third cut streams of trees lose none either
+       (U1, U2).
    * - R2
      - With four views, lane 0 had nine evaluations per test, so a tile
        could start a test only every 16 cycles and the unit made 500 tests
@@ -151,8 +151,8 @@ entries through the changed specification and added cases U1 to U4.
        holds at most 16 entries. The sharing rules without the reserve cut
        of U1, searched with up to two instances at 24 entries, never
        over-commit, break an invariant or deadlock (specification,
-       Scheduling and admission). The search does not yet follow the cut
-       that the scheduler now applies below 32 entries.
+       Scheduling and admission). The search does not follow the reserve
+       cut, and three or four instances rest on the invariants alone.
      - The occupancy model's walk search in ``make model-check``, with a unit
        test that sees it fail at ``G = 15`` on a 29-node tree; its sharing
        search in ``make model-sharing`` (1,452,091 states); the tile bench's
@@ -164,24 +164,22 @@ entries through the changed specification and added cases U1 to U4.
        instances hold the 12 that this leaves them, none with a last sibling
        on top, so no one may take an entry and the slot is idle. It repeats
        every 4,096 slots.
-     - medium, open
+     - medium
      - A third cut, to runs plus 9 once no run of depth 3 or less and no
-       depth-2 test is left, removed every loss in the reviewer's model. Not
-       built: it changes the 32-entry logic (U2), which a rebuild of both
-       levels must follow.
-     - Entries bench ``r1_tree_stream`` with ``+root_spacing=600`` at 24
-       entries: 2 of 7,248 slots lost (open item ``tile_entries``).
+       depth-2 test is left, built at every size (specification, Scheduling
+       and admission).
+     - Entries bench ``r1_tree_stream`` at 24, 32 and 40 entries with
+       ``+root_spacing`` 0, 600 and 790: no lost slot. The occupancy model's
+       cut search (figure 9) and its unit test that fails with 8.
    * - U2
-     - The same wait at 32 entries, as built, where the cut is not built:
-       with trees 790 slots apart the younger instances hold all 16 entries
-       that the full reserve leaves them while the oldest waits for a
-       depth-0 decision.
-     - low, open
-     - Build the cut at every size, with the third step of U1. Not built,
-       for the reason in U1.
-     - Entries bench ``r1_tree_stream`` at 32 entries: 5 of 4,360 slots lost
-       with ``+root_spacing=790``, 5 with every root there from the start;
-       none at 40 entries.
+     - The same wait at 32 entries, where the cut was not built: with trees
+       790 slots apart the younger instances hold all 16 entries that the
+       full reserve leaves them while the oldest waits for a depth-0
+       decision.
+     - low
+     - The cut is built at every size, with the third step of U1.
+     - Entries bench ``r1_tree_stream`` at 32 entries: no lost slot with
+       ``+root_spacing`` 0, 600 or 790 (5 of 4,360 and 5 before the fix).
    * - U3
      - The cut's levels were counted from 1 at the root, while the survivor
        record counts from 0. Read in the record's numbering, the cut fires

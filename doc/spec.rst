@@ -442,40 +442,41 @@ flight. A draining instance therefore never holds more than
   ``reserved = held - runs``;
 * ``C - held`` otherwise.
 
-``C`` is the instance's reserve. It is ``G``, except that with fewer than
-``2G`` entries it is cut while the instance is the oldest. Depths here count
-from the root at 0, as the survivor record's ``level`` field does. Once an
-instance has no run of depth 0 or 1 and no root test in flight, it never
-writes a run shallower than depth 2 again, and it has never been seen to
-hold more than its runs plus 15 entries. Once it also has no run of depth 2
-and no depth-1 test in flight, the figure is its runs plus 12. The scheduler
-counts that work for each instance as it counts the draining work, and while
-the instance is the oldest it keeps the smallest bound seen as ``C``, so
-``C`` never rises. Unlike ``G``, the two figures are measured rather than
-searched: the occupancy model checks at every step that no oldest instance
-holds more than its ``C``, and a search over 24,047 start states found 15
-and 12 exactly as the worst cases.
+``C`` is the instance's reserve. It is ``G``, except that it is cut while
+the instance is the oldest. Depths here count from the root at 0, as the
+survivor record's ``level`` field does. Once an instance has no run of depth
+0 or 1 and no root test in flight, it never writes a run shallower than depth
+2 again, and it has never been seen to hold more than its runs plus 15
+entries. Once it also has no run of depth 2 and no depth-1 test in flight,
+the figure is its runs plus 12, and once it also has no run of depth 3 and
+no depth-2 test in flight, its runs plus 9. The scheduler counts that work
+for each instance as it counts the draining work, and while the instance is
+the oldest it keeps the smallest bound seen as ``C``, so ``C`` never rises.
 
-The cut matters at 24 entries, where the younger instances share only
+The figures 15 and 12 are measured: the occupancy model checks at every step
+that no oldest instance holds more than its ``C``, and a search over 24,047
+start states found 15 and 12 exactly as the worst cases. The figure 9 is
+searched. The model walks every start with no run or one run on depths 4
+and 5 and any tests in flight at depth 3 or deeper, which covers every
+state with no work left above depth 4 and more. A run below others is not
+touched until they are gone, so a deeper stack adds nothing. The worst
+start is three depth-3 tests in flight and no run, for example at the end
+of a depth-3 run of three nodes whose children head full subtrees. There
+the walk reaches 9 entries, and with the figure set to 8 the model's check
+fails.
+
+The cut matters most at 24 entries, where the younger instances share only
 ``24 - G = 8`` entries. On a full tree the oldest issues the last sibling of
 a depth-1, depth-2 or depth-3 run with nothing else left, and then waits
 three slots for that test's children. With the full reserve the younger
 instances had filled their 8 entries by then, none had a last sibling on top,
 and 1, 2 and 2 slots went idle at those points in the tile bench's four-tree
-run. At 32 and 40 entries the cut is not built.
-
-The cut does not remove every such wait. When trees keep arriving, so that
-a root is always waiting, the entries bench's ``r1_tree_stream`` run still
-finds the oldest waiting for a decision while the younger instances hold
-every entry that its reserve leaves them, none with a last sibling on top.
-It loses 2 of 7,248 slots at 24 entries with roots 600 slots apart, 5 of
-4,360 at 32 entries with roots 790 slots apart, and 5 at 32 and 1 at 24
-with all twelve roots there from the start. At 40 entries it loses none.
-The design review (U1, U2) found the case on the rules alone and proposes a
-third cut, to runs plus 9 once no run of depth 3 or less and no depth-2
-test is left, built at every size. That fix is not built, so the sustained
-rate falls short by up to 5 slots in 4,360 on such streams, and the miss is
-listed as open.
+run. When trees keep arriving, so that a root is always waiting, the same
+wait came at the end of a depth-4 run at 24 entries and, with the full
+reserve, at 32 entries (design review U1, U2). With all three cuts, built at
+every size, the entries bench loses no slot at 24, 32 or 40 entries, on the
+four-tree run and on streams of trees with roots 600 or 790 slots apart or
+all there from the start.
 
 The rules for taking an entry (a root, or an issue that reserves one) are:
 
@@ -506,8 +507,8 @@ run, and a path is followed only while every instance's reduced state is one
 that some walk reaches. No path over-commits the file, breaks either
 invariant or leaves runs that nothing can issue (1,452,091 states), and the
 file fills to all 24 entries. The search follows the rules without the
-reserve cut, which the scheduler applies below ``2G`` entries, so at 24
-entries it covers the rules as they stood before the cut. Three and four
+reserve cut, so it covers them as they stood before the cut. The cut only
+lowers the oldest's need, which the invariants above allow. Three and four
 instances rest on the invariants alone.
 
 Each instance offers only its newest run, which keeps the order inside an
@@ -769,8 +770,8 @@ The tile synthesizes to about 56,200 cells at 32 entries. The plane lanes
 (about 10,400) are most of it, so the planned 26,000 cells were short, and 24
 entries would save only about 1,800 cells.
 
-The outline follows from 52% utilization of the netlist that is placed, with
-scan flops in, before the clock tree and repair:
+The outline followed from 52% utilization of the netlist that was placed at
+RTL freeze, with scan flops in, before the clock tree and repair:
 
 ========================= ===================== =========================
 figure                    ``ccu_tile``          ``kratie_ccu``
@@ -778,8 +779,8 @@ figure                    ``ccu_tile``          ``kratie_ccu``
 instance area             8,395.5 um2           150,070 um2 (tiles and
                                                 SRAMs at LEF size)
 core area at 52%          16,145 um2            288,596 um2
-core width x height       121.122 x 132.840 um  530.712 x 544.050 um
-core area, on the grid    16,090 um2            288,734 um2
+core width x height       121.176 x 133.110 um  530.712 x 544.050 um
+core area, on the grid    16,130 um2            288,734 um2
 margin to the die edge    2.0 um                2.16 um
 die width x height        125.176 x 137.110 um  535.032 x 548.370 um
 die area                  17,163 um2            293,395 um2
@@ -794,11 +795,10 @@ routed tile stands at 57% of its core.
 The top's width is four tiles and three 10 um channels, 4 x 125.176 + 3 x 10
 = 530.7 um of core, and the spine takes the height that 52% leaves:
 544.05 - 2 x 137.11 = 269.8 um, far more than the 84 um of a staging SRAM.
-These outlines are the goal for ``die_area_um2`` from here on. The
-floorplan scripts still size the core from the synthesized area, so run 23,
-whose scheduler changed, came out one placement site (0.054 um) narrower
-in the tile and 0.216 um narrower at the top, inside the goals but off the
-frozen outline. That is listed as open.
+These outlines are the goal for ``die_area_um2`` from here on. Each level's
+setup gives its core as the frozen size, and the top's floorplan stops if a
+row of tiles no longer fills its width, so a change to the netlist moves the
+utilization, not the outline.
 
 The launcher budget leaves 1.25 - 0.8125 - 0.037 = 0.40 ns from the queue
 output flops to the north pins. The queue output flops therefore sit at the

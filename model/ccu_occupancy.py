@@ -3,6 +3,7 @@
 import argparse
 import collections
 import functools
+import itertools
 import random
 import sys
 import time
@@ -13,8 +14,8 @@ IN_FLIGHT = DECISION_LATENCY // SLOT_PERIOD
 INSTANCE_SLOTS = 4
 RESERVE = 16
 LAST_LEVEL = 5
-# reserve of an oldest instance with no work left on the first two or three levels, above its runs
-CUT_RESERVES = ((2, 12), (1, 15))
+# reserve of an oldest instance with no work left on the first two, three or four levels, above its runs
+CUT_RESERVES = ((3, 9), (2, 12), (1, 15))
 TILES = 8
 
 
@@ -58,7 +59,7 @@ class Instance:
         return min(self.levels + [level + 1 for level in self.testing], default=LAST_LEVEL + 1)
 
     def tighten(self):
-        """Cut the reserve once no work is left on the first two or three levels (oldest only)."""
+        """Cut the reserve once no work is left on the first two, three or four levels (oldest only)."""
         shallowest = self.shallowest()
         for level, extra in CUT_RESERVES:
             if shallowest > level:
@@ -142,7 +143,7 @@ class Tile:
 
     def check(self):
         oldest = self.oldest()
-        if oldest is not None and self.entries < 2 * self.reserve:
+        if oldest is not None:
             oldest.tighten()
         if oldest is not None and oldest.cut is not None and oldest.held() > oldest.cut:
             raise AssertionError("oldest instance holds %d entries above its cut reserve %d"
@@ -548,6 +549,61 @@ def walk_by_states(levels, children, stalls=True):
     return peak, outlines
 
 
+def cut_extra(level, stack_runs=1, levels=LAST_LEVEL + 1, children=4):
+    """Most entries a walk comes to hold above its runs at the start, from
+    any stack of up to stack_runs runs deeper than level with any tests in
+    flight at level or deeper. These starts include every state in which no
+    work is left on the first level + 1 levels, and more."""
+    last = levels - 1
+    future = {}
+
+    def successors(state):
+        stack, flight = state
+        deciding = flight[0]
+        following = []
+        for pushed in (0,) if deciding in (None, last) else range(children + 1):
+            runs = list(stack) + ([(deciding + 1, pushed)] if pushed else [])
+            for issue in (True, False) if runs else (False,):
+                after = list(runs)
+                test = None
+                if issue:
+                    test, left = after[-1]
+                    if left == 1:
+                        after.pop()
+                    else:
+                        after[-1] = (test, left - 1)
+                successor = (tuple(after), flight[1:] + (test,))
+                if successor != state:
+                    following.append(successor)
+        return following
+
+    def most_held(start):
+        pending = [(start, False)]
+        while pending:
+            state, expanded = pending.pop()
+            if state in future:
+                continue
+            following = successors(state)
+            if expanded:
+                held = len(state[0]) + sum(test is not None for test in state[1])
+                future[state] = max([held] + [future[successor] for successor in following])
+            else:
+                pending.append((state, True))
+                pending += [(successor, False) for successor in following if successor not in future]
+        return future[start]
+
+    runs = [(depth, count) for depth in range(level + 1, levels) for count in range(1, children + 1)]
+    tests = [None] + list(range(level, levels))
+    worst = None
+    for length in range(stack_runs + 1):
+        for stack in itertools.product(runs, repeat=length):
+            for flight in itertools.product(tests, repeat=IN_FLIGHT):
+                extra = most_held((stack, flight)) - length
+                if worst is None or extra > worst[0]:
+                    worst = (extra, (stack, flight))
+    return worst
+
+
 def walk_counterexample(bound, walks=None):
     """(tree, peak, entries held after each slot) of a walk holding more than
     bound entries, preferring one with an issue in every slot; None if none does."""
@@ -947,6 +1003,16 @@ def main(argv=None):
               % (args.reserve, tree_tests(tree), peak, held.index(peak) + 1))
         print("  %s" % format_tree(tree))
         print("  entries held after each slot: %s" % " ".join(map(str, held)))
+
+    # the third cut's figure, from every start it covers and more
+    start = time.time()
+    level, extra = CUT_RESERVES[0]
+    worst, state = cut_extra(level)
+    print("cut search, no work on the first %d levels: at most runs + %d, from %s (%.1f s)"
+          % (level + 1, worst, state, time.time() - start))
+    if worst > extra:
+        status = 1
+        print("the cut reserve of runs + %d is too small" % extra)
 
     # sharing rules, all paths
     for instances in (1, 2) if args.sharing else (1,):

@@ -40,6 +40,32 @@ class WalkSearch(unittest.TestCase):
         self.assertEqual(occupancy.WalkSearch(5, 3, False).peak, 12)
 
 
+class CutSearch(unittest.TestCase):
+
+    def test_third_cut(self):
+        level, extra = occupancy.CUT_RESERVES[0]
+        worst, state = occupancy.cut_extra(level)
+        self.assertEqual(worst, extra)
+
+        # Three fourth-level tests in flight and nothing else reach it.
+        self.assertEqual(state, ((), (3, 3, 3)))
+
+    def test_cut_too_small(self):
+        # A chain to a third-level node with three children, each heading a
+        # full subtree, puts three fourth-level tests in flight with no run.
+        subtree = occupancy.full_tree(4, 3)
+        tree = ((((subtree,) * 3,),),)
+        saved = occupancy.CUT_RESERVES
+        occupancy.CUT_RESERVES = ((3, 8),) + saved[1:]
+        try:
+            with self.assertRaisesRegex(AssertionError, "above its cut reserve 8"):
+                occupancy.run_tile(24, [tree])
+        finally:
+            occupancy.CUT_RESERVES = saved
+        tile, _, _ = occupancy.run_tile(24, [tree])
+        self.assertEqual(tile.done[0][1].peak, 9)
+
+
 class SharingSearch(unittest.TestCase):
 
     @classmethod
