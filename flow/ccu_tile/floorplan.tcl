@@ -9,20 +9,16 @@ read_sdc $sdc_file
 # scan flops
 swap_scan_flops scan_en
 
-# Outline from the netlist that will be placed, scan flops included.
+# Outline fixed at RTL freeze
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set row 0.27
-set pitch 0.054
-set core_width [expr {$pitch * round(sqrt($core_area / $aspect_ratio) / $pitch)}]
-set core_height [expr {$row * round($core_area / $core_width / $row)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

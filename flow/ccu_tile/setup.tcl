@@ -10,9 +10,11 @@ set flattened_modules {ccu_clock_gate ccu_sync}
 set macro_lefs {}
 set macro_libs {}
 
-# floorplan
+# Floorplan. The core is the outline frozen at RTL freeze, which the
+# synthesized area filled to 52%.
 set utilization 0.52
-set aspect_ratio 1.1
+set core_width 121.176
+set core_height 133.110
 set core_margin 2.0
 set min_routing_layer M2
 set max_routing_layer M6

@@ -35,8 +35,7 @@ proc snap {value grid} {
   return [expr {$grid * round($value / $grid)}]
 }
 
-# Outline: the four tiles of a row and their channels set the width, and
-# the spine takes the height that 52% leaves.
+# Outline fixed at RTL freeze. The tiles' columns must fill its width.
 set instance_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   lassign [size_um $inst] width height
@@ -51,14 +50,17 @@ set columns {}
 for {set column 0} {$column < 4} {incr column} {
   lappend columns [expr {$margin + [snap [expr {$column * ($tile_width + $channel)}] 0.144]}]
 }
-set core_width [expr {0.054 * ceil(([lindex $columns 3] + $tile_width - $margin) / 0.054)}]
-set core_height [expr {0.27 * ceil($instance_area / $utilization / $core_width / 0.27)}]
+set row_width [expr {0.054 * ceil(([lindex $columns 3] + $tile_width - $margin) / 0.054)}]
+if {abs($row_width - $core_width) > 0.001} {
+  error [format "floorplan: a row of tiles is %.3f um wide, the frozen core %.3f um" $row_width $core_width]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set spine_bottom [expr {$margin + $tile_height}]
 set spine_top [expr {$margin + $core_height - $tile_height}]
-puts [format "floorplan: instances %.0f um2, core %.2f x %.2f um, spine %.2f um" \
-  $instance_area $core_width $core_height [expr {$spine_top - $spine_bottom}]]
+puts [format "floorplan: instances %.0f um2, core %.2f x %.2f um, utilization %.1f%%, spine %.2f um" \
+  $instance_area $core_width $core_height [expr {100 * $instance_area / ($core_width * $core_height)}] \
+  [expr {$spine_top - $spine_bottom}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,8 +16,11 @@ foreach lib $sram_libs {
 lappend macro_libs [dict create slow $tile_views/ccu_tile_slow.lib \
   typical $tile_views/ccu_tile_typical.lib fast $tile_views/ccu_tile_fast.lib]
 
-# floorplan
+# Floorplan. The core is the outline frozen at RTL freeze: four tiles and
+# three channels wide, with the spine taking the height that 52% left.
 set utilization 0.52
+set core_width 530.712
+set core_height 544.050
 set core_margin 2.0
 set channel 10.0
 set halo 1.0
