@@ -7,7 +7,14 @@ cases S1 to S3. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test=`` argument. A third reading, of the reserve cut added to
 the admission rule below ``2G`` entries, worked one and two full trees at 24
-entries through the changed specification and added cases U1 to U4.
+entries through the changed specification and added cases U1 to U4. A
+fourth reading, of the third cut built at every size, worked one full tree
+alone (peak 16, never above ``C``), two instances at 24 entries at the third
+cut's two worst points (``C`` of 9 and 10, reached exactly, with both
+invariants kept at every kind of step) and the cut at 32 and 40 entries, and
+found no fault. It did not work four trees sharing a tile, and its own
+search over every tree did not finish, so the figures 15 and 12 rest on the
+occupancy model's check and 9 on its cut search.
 
 .. list-table::
    :header-rows: 1

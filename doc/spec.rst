@@ -458,8 +458,12 @@ that no oldest instance holds more than its ``C``, and a search over 24,047
 start states found 15 and 12 exactly as the worst cases. The figure 9 is
 searched. The model walks every start with no run or one run on depths 4
 and 5 and any tests in flight at depth 3 or deeper, which covers every
-state with no work left above depth 4 and more. A run below others is not
-touched until they are gone, so a deeper stack adds nothing. The worst
+state with no work left above depth 4 and more. A deeper stack adds
+nothing: the bottom run is not touched while any run lies above it, so until
+then it adds one entry to what is held and one to the runs, and once it is
+the newest run again the walk is at a start with one run and some tests in
+flight, which the search covers. The same search from every start with two
+runs, about three minutes and not part of the model check, also finds 9. The worst
 start is three depth-3 tests in flight and no run, for example at the end
 of a depth-3 run of three nodes whose children head full subtrees. There
 the walk reaches 9 entries, and with the figure set to 8 the model's check
