@@ -12,7 +12,9 @@ fourth reading, of the third cut built at every size, worked one full tree
 alone (peak 16, never above ``C``), two instances at 24 entries at the third
 cut's two worst points (``C`` of 9 and 10, reached exactly, with both
 invariants kept at every kind of step) and the cut at 32 and 40 entries, and
-found no fault. It did not work four trees sharing a tile, and its own
+found no fault in the rules. The top bench then showed that the cut built at
+32 entries costs slots in its admission run (U2), so it is built only below
+``2G`` entries. It did not work four trees sharing a tile, and its own
 search over every tree did not finish, so the figures 15 and 12 rest on the
 occupancy model's check and 9 on its cut search.
 
@@ -37,8 +39,8 @@ occupancy model's check and 9 on its cut search.
        at 24, 32 and 40; the model's occupancy check. The four-tree run loses
        no slot at any of the three sizes since the draining reserve, the
        root-first pick and the reserve cut (specification, Scheduling and
-       admission), and with the third cut streams of trees lose none either
-       (U1, U2).
+       admission). With the third cut streams of trees lose none at 24 and
+       40 entries, and still a few at 32 (U1, U2).
    * - R2
      - With four views, lane 0 had nine evaluations per test, so a tile
        could start a test only every 16 cycles and the unit made 500 tests
@@ -173,20 +175,24 @@ occupancy model's check and 9 on its cut search.
        every 4,096 slots.
      - medium
      - A third cut, to runs plus 9 once no run of depth 3 or less and no
-       depth-2 test is left, built at every size (specification, Scheduling
-       and admission).
-     - Entries bench ``r1_tree_stream`` at 24, 32 and 40 entries with
-       ``+root_spacing`` 0, 600 and 790: no lost slot. The occupancy model's
-       cut search (figure 9) and its unit test that fails with 8.
+       depth-2 test is left (specification, Scheduling and admission).
+     - Entries bench ``r1_tree_stream`` at 24 entries with
+       ``+root_spacing`` 0, 600 and 790: no lost slot (2 of 7,248 before).
+       The occupancy model's cut search (figure 9) and its unit test that
+       fails with 8.
    * - U2
-     - The same wait at 32 entries, where the cut was not built: with trees
+     - The same wait at 32 entries, where the cut is not built: with trees
        790 slots apart the younger instances hold all 16 entries that the
        full reserve leaves them while the oldest waits for a depth-0
        decision.
-     - low
-     - The cut is built at every size, with the third step of U1.
-     - Entries bench ``r1_tree_stream`` at 32 entries: no lost slot with
-       ``+root_spacing`` 0, 600 or 790 (5 of 4,360 and 5 before the fix).
+     - low, open
+     - Building the cut at every size ended the loss, but the top bench's
+       admission run fell to 997 tests per 1,000 cycles and the occupancy
+       model lost 40 slots on that case against 24, so the cut stays below
+       ``2G`` entries and the case is open.
+     - Entries bench ``r1_tree_stream`` at 32 entries: 5 of 4,360 slots lost
+       with ``+root_spacing=790``, 5 with every root there from the start;
+       none at 40 entries (open item ``tile_entries``).
    * - U3
      - The cut's levels were counted from 1 at the root, while the survivor
        record counts from 0. Read in the record's numbering, the cut fires

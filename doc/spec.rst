@@ -442,8 +442,8 @@ flight. A draining instance therefore never holds more than
   ``reserved = held - runs``;
 * ``C - held`` otherwise.
 
-``C`` is the instance's reserve. It is ``G``, except that it is cut while
-the instance is the oldest. Depths here count from the root at 0, as the
+``C`` is the instance's reserve. It is ``G``, except that with fewer than
+``2G`` entries it is cut while the instance is the oldest. Depths here count from the root at 0, as the
 survivor record's ``level`` field does. Once an instance has no run of depth
 0 or 1 and no root test in flight, it never writes a run shallower than depth
 2 again, and it has never been seen to hold more than its runs plus 15
@@ -463,24 +463,33 @@ nothing: the bottom run is not touched while any run lies above it, so until
 then it adds one entry to what is held and one to the runs, and once it is
 the newest run again the walk is at a start with one run and some tests in
 flight, which the search covers. The same search from every start with two
-runs, about three minutes and not part of the model check, also finds 9. The worst
+runs, about five minutes and not part of the model check, also finds 9. The worst
 start is three depth-3 tests in flight and no run, for example at the end
 of a depth-3 run of three nodes whose children head full subtrees. There
 the walk reaches 9 entries, and with the figure set to 8 the model's check
 fails.
 
-The cut matters most at 24 entries, where the younger instances share only
+The cut matters at 24 entries, where the younger instances share only
 ``24 - G = 8`` entries. On a full tree the oldest issues the last sibling of
 a depth-1, depth-2 or depth-3 run with nothing else left, and then waits
 three slots for that test's children. With the full reserve the younger
 instances had filled their 8 entries by then, none had a last sibling on top,
 and 1, 2 and 2 slots went idle at those points in the tile bench's four-tree
 run. When trees keep arriving, so that a root is always waiting, the same
-wait came at the end of a depth-4 run at 24 entries and, with the full
-reserve, at 32 entries (design review U1, U2). With all three cuts, built at
-every size, the entries bench loses no slot at 24, 32 or 40 entries, on the
-four-tree run and on streams of trees with roots 600 or 790 slots apart or
-all there from the start.
+wait came at the end of a depth-4 run (design review U1). With all three
+cuts the entries bench loses no slot at 24 entries, on the four-tree run and
+on streams of trees with roots 600 or 790 slots apart or all there from the
+start.
+
+At 32 and 40 entries the cut is not built. Built at every size it ended the
+losses of the tree streams at 32 entries too (design review U2), but the
+top bench's admission run then measured 997 tests per 1,000 cycles (7,000
+tests in 7,016 cycles), and the occupancy model lost 40 slots on that case
+against 24 without the cut. With the cut the younger instances fill the
+file ahead of the hand-over while roots wait at the oldest's reserve. So
+streams of full trees at 32 entries still lose 5 of 4,360 slots with roots
+790 slots apart and 5 with all twelve roots there from the start, and the
+miss is listed as open. At 40 entries no run loses a slot.
 
 The rules for taking an entry (a root, or an issue that reserves one) are:
 

@@ -143,7 +143,7 @@ class Tile:
 
     def check(self):
         oldest = self.oldest()
-        if oldest is not None:
+        if oldest is not None and self.entries < 2 * self.reserve:
             oldest.tighten()
         if oldest is not None and oldest.cut is not None and oldest.held() > oldest.cut:
             raise AssertionError("oldest instance holds %d entries above its cut reserve %d"

@@ -4,9 +4,9 @@
 // creation to order the offers. The oldest instance keeps a reserve of G
 // entries, and the others may take an entry only from the headroom above it.
 // Once the oldest has only sixth-level work left, its reserve shrinks to what
-// it can still use and the second oldest may take the rest. The oldest's
-// reserve is also cut once it has no work left on the first two, three or
-// four levels.
+// it can still use and the second oldest may take the rest. Below 2G entries
+// the oldest's reserve is also cut once it has no work left on the first two,
+// three or four levels.
 // The pick is made twice, with and without the child run that the decision
 // of this cycle may write, and the Hi-Z outcome selects between the two.
 module ccu_sched #(
@@ -523,48 +523,54 @@ module ccu_sched #(
   // is zero the instance never holds more than its runs plus 15, once the
   // second is zero its runs plus 12, and once the third is zero its runs
   // plus 9. These are taken only while the instance is the oldest and kept
-  // as a minimum, so its need never rises.
-  logic [3:0][COUNT_WIDTH-1:0] second_work;
-  logic [3:0][COUNT_WIDTH-1:0] third_work;
-  logic [3:0][COUNT_WIDTH-1:0] fourth_work;
-  logic [3:0][COUNT_WIDTH:0]   bound;
+  // as a minimum, so its need never rises. At 2G entries and more the cut
+  // is left out: there it let the younger instances fill the file ahead of
+  // hand-over and cost slots when roots wait at the oldest's reserve.
+  if (ENTRIES < 2 * RESERVE) begin : g_cut
+    logic [3:0][COUNT_WIDTH-1:0] second_work;
+    logic [3:0][COUNT_WIDTH-1:0] third_work;
+    logic [3:0][COUNT_WIDTH-1:0] fourth_work;
+    logic [3:0][COUNT_WIDTH:0]   bound;
 
-  for (genvar i = 0; i < 4; i++) begin : g_bound
-    assign bound[i] = fourth_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(9)
-                    : third_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(12)
-                    : second_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(15)
-                    : (COUNT_WIDTH+1)'(RESERVE);
-  end
+    for (genvar i = 0; i < 4; i++) begin : g_bound
+      assign bound[i] = fourth_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(9)
+                      : third_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(12)
+                      : second_work[i] == '0 ? {1'b0, runs[i]} + (COUNT_WIDTH+1)'(15)
+                      : (COUNT_WIDTH+1)'(RESERVE);
+    end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_work <= '0;
-      third_work <= '0;
-      fourth_work <= '0;
-      cut <= {4{CUT_WIDTH'(RESERVE)}};
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (root_accept && root_slot == 2'(i)) begin
-          second_work[i] <= COUNT_WIDTH'(1);
-          third_work[i] <= COUNT_WIDTH'(1);
-          fourth_work[i] <= COUNT_WIDTH'(1);
-          cut[i] <= CUT_WIDTH'(RESERVE);
-        end else begin
-          second_work[i] <= second_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd1)
-                            - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd2)
-                            - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd1);
-          third_work[i] <= third_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd2)
-                           - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd3)
-                           - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd2);
-          fourth_work[i] <= fourth_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd3)
-                            - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd4)
-                            - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd3);
-          if (oldest[i] && bound[i] < (COUNT_WIDTH+1)'(cut[i])) begin
-            cut[i] <= CUT_WIDTH'(bound[i]);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_work <= '0;
+        third_work <= '0;
+        fourth_work <= '0;
+        cut <= {4{CUT_WIDTH'(RESERVE)}};
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          if (root_accept && root_slot == 2'(i)) begin
+            second_work[i] <= COUNT_WIDTH'(1);
+            third_work[i] <= COUNT_WIDTH'(1);
+            fourth_work[i] <= COUNT_WIDTH'(1);
+            cut[i] <= CUT_WIDTH'(RESERVE);
+          end else begin
+            second_work[i] <= second_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd1)
+                              - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd2)
+                              - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd1);
+            third_work[i] <= third_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd2)
+                             - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd3)
+                             - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd2);
+            fourth_work[i] <= fourth_work[i] + COUNT_WIDTH'(issued[i] && issue_depth < 3'd3)
+                              - COUNT_WIDTH'(issued[i] && issued_last && issue_depth < 3'd4)
+                              - COUNT_WIDTH'(release_entry && decision_slot[i] && dec_level < 3'd3);
+            if (oldest[i] && bound[i] < (COUNT_WIDTH+1)'(cut[i])) begin
+              cut[i] <= CUT_WIDTH'(bound[i]);
+            end
           end
         end
       end
     end
+  end else begin : g_no_cut
+    assign cut = {4{CUT_WIDTH'(RESERVE)}};
   end
 
   // run stamps
