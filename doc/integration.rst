@@ -337,17 +337,18 @@ Known limits of this release
      - Peak 16 entries in the walk search; 1,452,091 states of the sharing
        search at 24 entries.
      - Design review T2
-   * - Streams of full trees lose a few test slots while a root waits,
-       because the oldest instance waits for a decision while the younger
-       ones hold every entry that its reserve leaves them.
-     - 5 of 4,360 slots at 32 entries (roots 790 slots apart), 2 of 7,248
-       at 24, none at 40.
-     - ``make tile-entries``, design review U1 and U2 (open item
+   * - Streams of full trees lose a few test slots at 32 entries while a
+       root waits, because the oldest instance waits for a decision while
+       the younger ones hold every entry that its reserve leaves them.
+     - 5 of 4,360 slots at 32 entries (roots 790 slots apart), none at 24
+       or 40.
+     - ``make tile-entries``, design review U2 (open item
        ``tile_entries``)
-   * - The outline is one placement site narrower than the frozen one,
-       inside the locked die-area goal.
+   * - The views of this release come from run 23, whose outline is one
+       placement site narrower than the frozen one, inside the locked
+       die-area goal. The floorplans now set the frozen outline.
      - 534.816 x 548.370 um against 535.032 x 548.370 um.
-     - Run 23 (open item ``outline``)
+     - Run 23
    * - The worst port register sits further from the mean than the flow's
        30 ps (Port timing above).
      - 31.0 ps early at SS, against 62.5 ps allowed by sign-off.

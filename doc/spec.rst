@@ -485,8 +485,9 @@ At 32 and 40 entries the cut is not built. Built at every size it ended the
 losses of the tree streams at 32 entries too (design review U2), but the
 top bench's admission run then measured 997 tests per 1,000 cycles (7,000
 tests in 7,016 cycles), and the occupancy model lost 40 slots on that case
-against 24 without the cut. With the cut the younger instances fill the
-file ahead of the hand-over while roots wait at the oldest's reserve. So
+against 24 without the cut. The cut changes only the second oldest's
+take, which may then use entries that the full reserve kept free, and the
+waits that follow on that case were not traced. So
 streams of full trees at 32 entries still lose 5 of 4,360 slots with roots
 790 slots apart and 5 with all twelve roots there from the start, and the
 miss is listed as open. At 40 entries no run loses a slot.

@@ -76,6 +76,18 @@ again before the commit named.
                3065c09   to GDS, route                                                   then SIGNOFF PASS after
                          fix again                                                       the route fix; flat timing
                                                                                          passes; 52.9%
+24  ccu_tile   0a47c29   clean rebuild  +21.1     0        n/a / +5.1    0        0     make signoff in a fresh
+                         to GDS                                                          clone; third cut at every
+                                                                                         size; mutants 25 of 30,
+                                                                                         failed; frozen outline,
+                                                                                         58,091 synthesized
+24  kratie_ccu 0a47c29   place          stopped                                          top bench failed on the
+                                                                                         RTL (admission 997);
+                                                                                         frozen outline at the
+                                                                                         floorplan
+25  both       26008e8   clean rebuild  open                                             make signoff in a fresh
+                         to GDS                                                          clone; cut below 2G only,
+                                                                                         frozen outline
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock

@@ -36,10 +36,26 @@ one uninterrupted `make signoff` at a single commit, and the record in
 change documents and run records only.
 
 Open: streams of full trees lose up to 5 slots in 4,360 at 32 entries
-(`tile_entries`), the outline came out one placement site narrower than the
-frozen one (`outline`), design review T1, U1 and U2, and the items below.
-`signoff run --release` on both levels is recorded under Release runs in
-`runs/release-build.rst`.
+(`tile_entries`), design review T1 and U2, and the items below.
+`signoff run --release` on both levels was started on run 23's build and
+did not finish, so no release verdict is recorded.
+
+## After release 1.0
+
+Two changes followed the release. The reserve cut of the tile scheduler
+gained a third step, which ends the lost slots of tree streams at 24
+entries (design review U1). It is built only below 32 entries, so the
+32-entry scheduler is the logic of run 23, proved equal by a Yosys
+equivalence check. Built at every size it also ended the losses at 32
+entries, but the top bench's admission run then fell to 997 tests per
+1,000 cycles, so that version (run 24) was stopped and left out. The
+floorplans now set each level's core to the outline frozen at RTL freeze,
+where run 23 had come out one placement site narrower. Run 24's floorplans
+gave the frozen cores at both levels (tile 121.176 x 133.110 um, top
+530.71 x 544.05 um). Run 25, a `make signoff` from a clean checkout of
+commit 26008e8, rebuilds both levels with these changes. Its verdicts are
+not yet in this README, so the figures below are still run 23's, and the
+released build keeps the narrower outline.
 
 ## Targets and measured results
 
@@ -60,7 +76,7 @@ source.
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
 | same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
-| lost slots, full trees (R1) | none | four trees: 0 of 4,099 at 24, 32 and 40 entries; tree streams (`r1_tree_stream`): 2 of 7,248 at 24 entries, 5 of 4,360 at 32, none at 40, so missed (open item `tile_entries`) | tile bench, `make tile-entries` |
+| lost slots, full trees (R1) | none | four trees: 0 at 24, 32 and 40 entries; streams of twelve trees (roots 0, 600 and 790 slots apart): 0 at 24 and 40 entries, at 32 entries 5 of 4,360 (790 apart) and 5 (all at once), so missed (open item `tile_entries`); RTL at commit 26008e8 | tile bench, `make tile-entries` |
 | tile size | about 26,000 cells (plan), 52,000 locked | 57,105 after synthesis, 53,057 without buffers and ties | tile sign-off `size` |
 | utilization | tile 52%, top 52% | tile 52% of the placed netlist at the floorplan, 57.3% routed after clock tree and hold repair; top 52.7% routed | `make vt-mix` |
 | tile aspect ratio | at most 1.5 | 1.10 (125.1 x 137.1 um) | tile sign-off |
@@ -159,21 +175,23 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   the second oldest then builds on that entry and comes back to it before
   the oldest ends, in a slot where a third instance offers. This was
   reasoned, not proved, and streams of full trees built to reach it did not.
-- Streams of full trees lose a few slots while a root waits: 2 of 7,248 at
-  24 entries (roots 600 slots apart) and 5 of 4,360 at 32 entries, as built
-  (roots 790 slots apart), none at 40 (`make tile-entries`, open item
+- Streams of full trees lose a few slots at 32 entries while a root waits:
+  5 of 4,360 with roots 790 slots apart and 5 with all twelve roots there
+  from the start, none at 24 or 40 (`make tile-entries`, open item
   `tile_entries`). The oldest instance waits for a decision while the
-  younger ones hold every entry that its reserve leaves them. The design
-  review (U1, U2) proposes a further reserve cut built at every size; it
-  changes the built logic and is not built.
-- The outline moved: the floorplan sizes the core from the synthesized
-  area, and run 23's tile is one placement site (0.054 um) narrower than the
-  frozen 125.176 um, the top 0.216 um narrower than 535.032 um, inside the
-  locked die-area goals (open item `outline`).
+  younger ones hold every entry that its full reserve leaves them. The
+  reserve cut that ends this at 24 entries cost the top bench's admission
+  run 16 slots when built at 32 (design review U2), so it is not built
+  there.
+- The released build (run 23) is one placement site narrower than the
+  frozen outline, inside the locked die-area goals. The floorplans now set
+  the frozen cores; run 25 is the first full build with them.
 - The Hi-Z test rarely culls, because view 0's single norm bound also covers
   the projection rows (design review T1). The context bound of 16 entries is
-  now searched exhaustively (T2), but the search of the sharing rules
-  follows them before the reserve cut, with at most two instances.
+  searched exhaustively (T2), but the search of the sharing rules follows
+  them before the reserve cut, with at most two instances. Of the reserve
+  cut's figures, 9 is searched and 15 and 12 are measured by the occupancy
+  model's check.
 - The tile's utilization is 57.3% once its 1,324 clock buffers and 7,678
   hold buffers are in, against 52% at the floorplan, and hold buffers are
   37.5% of the top's cells (see Clock trees and hold buffers).
@@ -218,7 +236,7 @@ of each mode) to `build/handoff`. Other targets:
 `make images`, `make regfile-picture` (the register file and the plane
 lanes on the tile's global route congestion), `make model-check` (the
 reference model's unit tests and the occupancy check with its exhaustive
-walk search), `make model-sharing` (the exhaustive search of the sharing
+walk search and the search of the reserve cut's last figure), `make model-sharing` (the exhaustive search of the sharing
 rules with two instances, about two minutes, not in CI), `make tile-entries`
 (the tile bench's four full trees, and a stream of twelve with roots 0, 600
 and 790 slots apart, at 24, 32 and 40 context entries) and
