@@ -126,3 +126,10 @@ and an empty HOME (``bash .ci/run``), held to eight cores with
 1,226 s (20.4 minutes). The top's mutation check took 1,222 s of it and
 the tile's 662 s; tile survivors 0, 9, 21 and 105, top survivors as listed
 in the README.
+
+CI was run at commit ecd6272 in a fresh clone with an empty build folder
+and an empty HOME (``bash .ci/run``, ``CI=true``), at a lower priority
+(``nice -n 10``) beside run 25's tile flow: exit 0 after 1,074 s (17.9
+minutes). The tile's mutation check took 276 s and the top's 1,070 s; the
+tile's survivors are the four of run 23's CI (0, 9, 21 and 105), as the
+32-entry scheduler is unchanged.
