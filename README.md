@@ -53,9 +53,13 @@ floorplans now set each level's core to the outline frozen at RTL freeze,
 where run 23 had come out one placement site narrower. Run 24's floorplans
 gave the frozen cores at both levels (tile 121.176 x 133.110 um, top
 530.71 x 544.05 um). Run 25, a `make signoff` from a clean checkout of
-commit 26008e8, rebuilds both levels with these changes. Its verdicts are
-not yet in this README, so the figures below are still run 23's, and the
-released build keeps the narrower outline.
+commit 26008e8, rebuilds both levels with these changes. Its tile gave
+SIGNOFF PASS at the first attempt (27 checks) on the frozen outline
+(125.176 x 137.110 um, 17,163 um2): setup +17.6 ps, hold +15.7 ps at SS and
++6.2 ps at FF, mutants 27 of 30 and 19 of 20, IR drop 0.20%, 12.64 mW, 57.0%
+routed. The top's verdict and the own checks of run 25 are not in this
+README, so the table below keeps run 23's figures, and the released build
+keeps the narrower outline.
 
 ## Targets and measured results
 
