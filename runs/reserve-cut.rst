@@ -63,4 +63,14 @@ slots on the admission case at 24 entries with two steps of the cut and
 with three.
 
 Run 25 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-26008e8, started at 18:40. Its verdicts are not recorded here.
+26008e8, started at 18:40. Its tile sign-off passed at the first attempt::
+
+    PASS  mutants      2 of 2 items passed, 295 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS ccu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+on the frozen outline (125.176 x 137.110 um, 17,163 um2), with setup
++17.6 ps, hold +15.7 ps at SS and +6.2 ps at FF, 27 of 30 and 19 of 20
+mutants caught, IR drop 0.20% and 57.0% of the core in cells. The synthesized
+tile has 57,105 cells, as in run 23. The top's verdict is not recorded
+here.

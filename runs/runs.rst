@@ -85,9 +85,12 @@ again before the commit named.
                                                                                          RTL (admission 997);
                                                                                          frozen outline at the
                                                                                          floorplan
-25  both       26008e8   clean rebuild  open                                             make signoff in a fresh
-                         to GDS                                                          clone; cut below 2G only,
-                                                                                         frozen outline
+25  ccu_tile   26008e8   clean rebuild  +17.6     0        +15.7 / +6.2  0        0     make signoff in a fresh
+                         to GDS                                                          clone; SIGNOFF PASS, frozen
+                                                                                         outline, 63,869 placed,
+                                                                                         57.0%
+25  kratie_ccu 26008e8   clean rebuild  open                                             same make signoff
+                         to GDS
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
