@@ -72,5 +72,9 @@ Run 25 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 on the frozen outline (125.176 x 137.110 um, 17,163 um2), with setup
 +17.6 ps, hold +15.7 ps at SS and +6.2 ps at FF, 27 of 30 and 19 of 20
 mutants caught, IR drop 0.20% and 57.0% of the core in cells. The synthesized
-tile has 57,105 cells, as in run 23. The top's verdict is not recorded
-here.
+tile has 57,105 cells, as in run 23. The top reached its GDS on the frozen
+outline (535.032 x 548.370 um) at 52.8% utilization; the flow's final report
+reads setup +87.2 ps at SS and hold +14.3 ps at SS and +13.6 ps at FF, against
++47.4 ps of setup and -23.5 ps of hold at global route in run 23 and +7.1 ps
+and -41.8 ps here, which the routed hold ECO mended. The top's sign-off was
+started at 21:57, and its verdict and the own checks are not recorded here.

@@ -89,8 +89,10 @@ again before the commit named.
                          to GDS                                                          clone; SIGNOFF PASS, frozen
                                                                                          outline, 63,869 placed,
                                                                                          57.0%
-25  kratie_ccu 26008e8   clean rebuild  open                                             same make signoff
-                         to GDS
+25  kratie_ccu 26008e8   clean rebuild  +87.2     0        +14.3 / +13.6 0        0     same make signoff; flow's
+                         to GDS                                                          final report, sign-off
+                                                                                         verdict not recorded;
+                                                                                         frozen outline, 52.8%
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock

@@ -57,8 +57,10 @@ commit 26008e8, rebuilds both levels with these changes. Its tile gave
 SIGNOFF PASS at the first attempt (27 checks) on the frozen outline
 (125.176 x 137.110 um, 17,163 um2): setup +17.6 ps, hold +15.7 ps at SS and
 +6.2 ps at FF, mutants 27 of 30 and 19 of 20, IR drop 0.20%, 12.64 mW, 57.0%
-routed. The top's verdict and the own checks of run 25 are not in this
-README, so the table below keeps run 23's figures, and the released build
+routed. The top reached its GDS on the frozen outline (535.032 x 548.370
+um, 52.8%), with setup +87.2 ps and hold +14.3 ps at SS and +13.6 ps at FF
+in the flow's final report. The top's sign-off verdict and the own checks
+of run 25 are not in this README, so the table below keeps run 23's figures, and the released build
 keeps the narrower outline.
 
 ## Targets and measured results
