@@ -76,5 +76,13 @@ tile has 57,105 cells, as in run 23. The top reached its GDS on the frozen
 outline (535.032 x 548.370 um) at 52.8% utilization; the flow's final report
 reads setup +87.2 ps at SS and hold +14.3 ps at SS and +13.6 ps at FF, against
 +47.4 ps of setup and -23.5 ps of hold at global route in run 23 and +7.1 ps
-and -41.8 ps here, which the routed hold ECO mended. The top's sign-off was
-started at 21:57, and its verdict and the own checks are not recorded here.
+and -41.8 ps here, which the routed hold ECO mended. The top's sign-off, started at 21:57,
+failed one check, with every other check seen passing by 22:33 (slack,
+clocks, mutants, ir, lvs, routing and the rest) and drc not yet in::
+
+    FAIL  electrical   7 of 13 items passed, 219 s
+            fail capacitance/func/SS: 1 pins over; worst g_tile[5].u_tile/sts_err_instance[12] 33.05 fF (at most 32)
+
+The route fix buffers drivers over the views' 32 fF but left this one
+unbuffered. The miss is listed in signoff/pending. The own checks of run 25
+had not run.

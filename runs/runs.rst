@@ -90,9 +90,9 @@ again before the commit named.
                                                                                          outline, 63,869 placed,
                                                                                          57.0%
 25  kratie_ccu 26008e8   clean rebuild  +87.2     0        +14.3 / +13.6 0        0     same make signoff; flow's
-                         to GDS                                                          final report, sign-off
-                                                                                         verdict not recorded;
-                                                                                         frozen outline, 52.8%
+                         to GDS                                                          final report; sign-off
+                                                                                         failed electrical (1 pin
+                                                                                         33.05 fF); frozen outline
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock

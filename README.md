@@ -59,8 +59,11 @@ SIGNOFF PASS at the first attempt (27 checks) on the frozen outline
 +6.2 ps at FF, mutants 27 of 30 and 19 of 20, IR drop 0.20%, 12.64 mW, 57.0%
 routed. The top reached its GDS on the frozen outline (535.032 x 548.370
 um, 52.8%), with setup +87.2 ps and hold +14.3 ps at SS and +13.6 ps at FF
-in the flow's final report. The top's sign-off verdict and the own checks
-of run 25 are not in this README, so the table below keeps run 23's figures, and the released build
+in the flow's final report. The top's sign-off failed one check, `electrical`:
+one tile output (`g_tile[5].u_tile/sts_err_instance[12]`) is loaded 33.05 fF
+against the views' 32 fF, which the route fix left unbuffered (listed in
+`signoff/pending`). The own checks of run 25 did not run. So run 25 is not
+signed off, so the table below keeps run 23's figures, and the released build
 keeps the narrower outline.
 
 ## Targets and measured results
