@@ -54,8 +54,11 @@ set groute_hold_repair 0
 # wires, in ps: loads over 300 ps of slew at the slow corner (limit 320)
 # get a buffer midway along their wire, and hold endpoints under 12 ps at
 # the fast corner a buffer in front of the pin, where setup has 60 ps to
-# spare. Sign-off read the top's hold up to 9 ps below the flow's.
-set route_fix {slew 300 hold 12 setup_room 60}
+# spare. Sign-off read the top's hold up to 9 ps below the flow's. Tile
+# outputs with over 30 fF on their net (views' limit 32) get a buffer too,
+# since the capacitance check passed one of run 25's at 32.57 fF and the
+# fix's rerouting took it to 33.05 fF.
+set route_fix {slew 300 hold 12 setup_room 60 capacitance 30}
 # Routability-driven placement did not converge at the top: overflow stayed
 # near 0.54 for over 3,000 iterations, so the top is placed for timing only.
 set place_routability 0

@@ -9,12 +9,13 @@ source flow/lib/report.tcl
 # had three loads over the slow corner's slew limit and one hold endpoint
 # 1.8 ps short at the fast corner, none of them visible to the clean-up.
 # Here every net is extracted, and each miss gets one buffer:
-# - a load whose slew at the slow corner is over the level's slew bound, or
-#   a net whose driver is over its capacitance limit, gets a buffer midway
+# - a load whose slew at the slow corner is over the level's slew bound, a
+#   net whose driver is over its capacitance limit, or a block output over
+#   the level's capacitance bound, gets a buffer midway
 #   between its driver and the nearest such load, which drives the far loads;
 # - a hold endpoint under the level's hold bound at the fast corner gets a
 #   buffer in front of its pin, if its setup slack can take one.
-# The bounds are the level's route_fix setting (setup.tcl), in ps.
+# The bounds are the level's route_fix setting (setup.tcl), in ps and fF.
 set ::clock_tree_built 1
 load_stage route_clean
 set_propagated_clock [all_clocks]
@@ -93,6 +94,32 @@ foreach line [split $capacitance_report "\n"] {
   }
 }
 
+# Block outputs are held under a lower bound, on the net's whole load. In
+# run 25's top the check above passed a tile output whose net was 32.57 fF
+# here (limit 32), and the fix's rerouting took it to 33.05 fF, which
+# sign-off failed.
+if {[dict exists $route_fix capacitance]} {
+  set capacitance_bound [dict get $route_fix capacitance]
+  set slow_scene [sta::find_scene slow]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $sram_masters} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -of_objects $driver]
+      if {$net eq ""} {
+        continue
+      }
+      set load [expr {[$net capacitance $slow_scene max] * 1e15}]
+      set net_name [get_full_name $net]
+      if {$load > $capacitance_bound && ![dict exists $slow_loads $net_name]} {
+        puts [format "route fix: block output %s loaded %.2f fF, over %.0f fF" [get_full_name $driver] $load $capacitance_bound]
+        dict set slow_loads $net_name [get_pins -of_objects $net -filter "direction == input"]
+      }
+    }
+  }
+}
+
 global_route -start_incremental
 set slew_buffers 0
 dict for {net_name pins} $slow_loads {
@@ -100,6 +127,10 @@ dict for {net_name pins} $slow_loads {
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
     puts "route fix: net $net_name has [llength $driver] drivers, left as it is"
+    continue
+  }
+  if {[llength $pins] == 0} {
+    puts "route fix: net $net_name has no load pin to move, left as it is"
     continue
   }
   set driver_xy [pin_xy $driver]
