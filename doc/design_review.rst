@@ -97,8 +97,8 @@ occupancy model's check and 9 on its cut search.
      - Budgets count from the mean clock arrival. A port register's offset
        comes out of its own port paths' slack, which sign-off times with the
        real arrival (derived under Clock trees in the specification). The
-       flow aims at 30 ps; run 23's worst was 31.0 ps early, on input paths
-       with 301.3 ps of setup to spare.
+       flow aims at 30 ps; run 26's worst was 47.2 ps late, on an AXI
+       address output with at least 176.9 ps of setup to spare.
      - Sign-off checks ``sdc`` and ``clocks`` in mode ``func`` at every
        corner.
    * - R9

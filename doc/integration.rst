@@ -1,18 +1,18 @@
 Kratie-CCU integration notes
 ============================
 
-Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 534.816 x
+Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 535.032 x
 548.370 um, that contains eight copies of the hardened tile ``ccu_tile`` and
 ten SRAMs. The chip places one macro per graphics cluster. Every port is
 registered inside the macro, and the macro has one supply pair. Figures for
-both levels come from run 23, the release build, as numbered in
+both levels come from run 26, the release build, as numbered in
 the run table. Where a figure is read from a view, the view is the one
 written by that run.
 
 Pins
 ----
 
-The table is read from the abstract of run 23 (``kratie_ccu.lef``). Pin
+The table is read from the abstract of run 26 (``kratie_ccu.lef``). Pin
 shapes are 0.4 um deep at the outline and as wide as their layer's minimum
 width (0.018 um on M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), each on
 a track of its layer. Within one group the pins are dealt to the layers in
@@ -22,18 +22,18 @@ column gives the mean step between pins on one layer.
 ================== ====== ============================== ============ ===== ==============
 interface          edge   position along the edge (um)   layers       pins  pitch per layer
 ================== ====== ============================== ============ ===== ==============
-``lch_``           north  x 262.38 to 272.42             M3, M5, M7   130   0.233 um
-``gfe_``           south  x 262.38 to 268.61             M3, M5, M7   130   0.145 um
-``dpu_``           south  x 268.81 to 272.41             M3, M5, M7   76    0.144 um
+``lch_``           north  x 262.59 to 272.42             M3, M5, M7   130   0.229 um
+``gfe_``           south  x 262.59 to 268.68             M3, M5, M7   130   0.142 um
+``dpu_``           south  x 268.86 to 272.41             M3, M5, M7   76    0.142 um
 ``axi_``           west   y 139.69 to 408.66             M4, M6       324   1.666 um
 ``apb_``           east   y 140.89 to 400.96             M4, M6       81    6.502 um
-clocks             south  ``clk`` at x 268.67            M5           1     between ``gfe_`` and ``dpu_``
+clocks             south  ``clk`` at x 268.72            M5           1     between ``gfe_`` and ``dpu_``
 \                  east   ``pclk`` at y 404.24           M6           1     north of the ``apb_`` pins
-resets             south  ``rst_n`` at x 268.69          M7           1     between ``gfe_`` and ``dpu_``
+resets             south  ``rst_n`` at x 268.75          M7           1     between ``gfe_`` and ``dpu_``
 \                  east   ``presetn`` at y 407.48        M4           1     north of the ``apb_`` pins
-scan               south  x 127.45 to 137.10             M3, M5, M7   32    0.93 um
-\                  south  x 397.70 to 407.39             M3, M5, M7   40    0.75 um
-\                  south  ``scan_en`` at x 268.75        M3           1     between ``gfe_`` and ``dpu_``
+scan               south  x 127.48 to 137.20             M3, M5, M7   32    0.94 um
+\                  south  x 397.74 to 407.53             M3, M5, M7   40    0.76 um
+\                  south  ``scan_en`` at x 268.82        M3           1     between ``gfe_`` and ``dpu_``
 power              face   22 straps per net              M9           2     25 um per net
 ================== ====== ============================== ============ ===== ==============
 
@@ -41,7 +41,7 @@ The launcher pins fill the north end of the 10 um channel between tiles 1
 and 2, and the south row of 209 pins (``gfe_``, ``dpu_``, ``clk``,
 ``rst_n``, ``scan_en``) fills the south end of the channel between tiles 5
 and 6. These are the densest windows on the macro, three layers at
-0.145 um each on the south edge. The scan pins
+0.142 um each on the south edge. The scan pins
 sit in the channels between tiles 4 and 5 (chains 0 to 7 and 16 to 23) and
 between tiles 6 and 7 (chains 8 to 15 and 24 to 35). ``axi_`` and ``apb_``
 span the spine, whose height is that of the west and east edges less the
@@ -50,7 +50,7 @@ two tile rows.
 Blocked layers and halo
 -----------------------
 
-The obstructions of the run 23 abstract cover the whole outline on M1 to M9 (and on the
+The obstructions of the run 26 abstract cover the whole outline on M1 to M9 (and on the
 threshold implant layers). The macro routes its signals on M2 to M7 and its
 grid on M1, M2 and M5 to M9, and nothing of the chip can be routed across
 it. Its supply pins are reached from the Pad layer above M9.
@@ -106,12 +106,12 @@ sign-off measures it, which is where the port budgets count from.
 corner    ``clk`` tree path,     ``clk`` port     ``pclk`` tree path,    ``pclk`` port
           min to max (ps)        registers, mean  min to max (ps)        registers, mean
 ========= ====================== ================ ====================== ================
-SS        355.1 to 767.2         635.6            137.7 to 172.0         163.8
-TT        281.0 to 586.2         487.5            108.7 to 132.6         127.2
-FF        352.5 to 480.7         403.3            93.1 to 111.1          107.1
+SS        507.7 to 771.2         648.2            139.7 to 179.2         165.6
+TT        389.5 to 599.5         497.9            110.3 to 142.4         128.9
+FF        321.5 to 499.3         412.1            94.5 to 122.3          108.9
 ========= ====================== ================ ====================== ================
 
-All figures are from run 23 (views ``kratie_ccu_slow``, ``_typical`` and
+All figures are from run 26 (views ``kratie_ccu_slow``, ``_typical`` and
 ``_fast``, and the sign-off ``clocks`` check). The chip's clock tree must
 bring ``clk`` to the macro's pin earlier than to the chip flops that talk to
 the macro, by the port registers' mean, as our top does for its tiles. The
@@ -151,37 +151,39 @@ A port register away from the mean takes its offset from the slack of its
 own port paths, which sign-off times with the register's real arrival. The
 flow aims at 30 ps, and sign-off's own check allows 5% of the period
 (62.5 ps for ``clk``, 500 ps for ``pclk``). The specification's section on
-clock trees derives what the budgets need. Run 23 measured the following.
+clock trees derives what the budgets need. Run 26 measured the following.
 
 ============ ======================================== ============== ========
 corner       worst port register (of 594 on ``clk``   from the mean  allowed
              and 79 on ``pclk``)
 ============ ======================================== ============== ========
-``clk`` SS   ``u_feeder.arrival_fields_reg[20]``      31.0 ps early  62.5 ps
-``clk`` TT   ``u_feeder.arrival_fields_reg[20]``      22.8 ps early  62.5 ps
-``clk`` FF   ``u_feeder.arrival_fields_reg[20]``      18.3 ps early  62.5 ps
-``pclk`` SS  ``u_apb_slave.apb_prdata_reg[22]``       10.2 ps early  500 ps
+``clk`` SS   ``u_axi.axi_araddr_reg[3]``              47.2 ps late   62.5 ps
+``clk`` TT   ``u_axi.axi_araddr_reg[3]``              40.1 ps late   62.5 ps
+``clk`` FF   ``u_axi.axi_araddr_reg[3]``              35.9 ps late   62.5 ps
+``pclk`` SS  ``u_apb_slave.write_data_reg[3]``        21.0 ps late   500 ps
 ============ ======================================== ============== ========
 
 Sign-off's check passes at every corner. At SS the flow's 30 ps is missed by
-1.0 ps on registers whose input paths keep at least 301.3 ps of setup, and
-sign-off's tightest port paths keep 50.9 ps of setup and 13.8 ps of hold.
+17.2 ps on an AXI address register, which takes the offset from its
+output's setup, and no output keeps less than 176.9 ps of setup at SS.
+Sign-off's tightest port paths keep 74.6 ps of setup at SS and 13.4 ps of
+hold at FF.
 
 The views' port arcs contain the insertion, because they are measured from
-the clock pin. For example, the latest launcher output leaves 781 ps after
-the edge at ``clk`` at SS, of which roughly 0.6 ns is insertion. The table
-gives the worst arc of each interface at a 10 fF load (run 22). A negative
+the clock pin. For example, the latest launcher output leaves 770 ps after
+the edge at ``clk`` at SS, of which roughly 0.65 ns is insertion. The table
+gives the worst arc of each interface at a 10 fF load (run 26). A negative
 setup means that the data may arrive that long after the edge at the pin.
 
 =========== =========== ====================== ============= ======================
 ports       setup, SS   clock to output, SS,   hold, FF      clock to output, FF,
                         latest                               earliest
 =========== =========== ====================== ============= ======================
-``lch_*``   -308 ps     781 ps                 255 ps        447 ps
-``gfe_*``   -239 ps     884 ps                 294 ps        539 ps
-``dpu_*``   -240 ps     1,018 ps               270 ps        631 ps
-``axi_*``   -268 ps     990 ps                 290 ps        506 ps
-``apb_*``   51 ps       472 ps                 74 ps         199 ps
+``lch_*``   -387 ps     770 ps                 311 ps        463 ps
+``gfe_*``   -320 ps     908 ps                 311 ps        555 ps
+``dpu_*``   -271 ps     1,030 ps               291 ps        623 ps
+``axi_*``   -256 ps     1,020 ps               306 ps        452 ps
+``apb_*``   39 ps       461 ps                 76 ps         204 ps
 =========== =========== ====================== ============= ======================
 
 The scan ports are left out, because the views give them the flow's
@@ -224,15 +226,15 @@ credits.
 Power
 -----
 
-In the run 22 abstract the supply pins are ``VDD`` and ``VSS``, each 22
+In the run 26 abstract the supply pins are ``VDD`` and ``VSS``, each 22
 straps on M9 that run north to south over the whole core (y 2.15 to
 546.22 um), 1.6 um wide at a 25 um pitch per net. Strap centres are at x = 4.16 + 25k um for ``VSS`` and
 6.16 + 25k um for ``VDD``. M8 straps of the same size run east to west
 under them, inside the macro and not as pins.
 
-Sign-off's IR analysis of run 22 fed each net over its 22 M9 straps, each
+Sign-off's IR analysis of run 26 fed each net over its 22 M9 straps, each
 held at the ideal supply along its whole length. The configuration gives no
-separate feed points. The tile's analysis (run 21) fed the tile the same way
+separate feed points. The tile's analysis (run 26) fed the tile the same way
 over its 25 M6 straps per net. We therefore ask the chip grid to land on
 every strap of both nets from the Pad layer, with taps at most 25 um apart
 along each strap, the straps' own pitch. Even then the top's drop will be
@@ -244,14 +246,14 @@ The limit is 3% per rail, shared between the levels, since their drops add.
 ============== ====== ================ ================ ===================
 level          share  ``VDD``          ``VSS``          run
 ============== ====== ================ ================ ===================
-``ccu_tile``   1%     0.181%           0.221%           run 23
-``kratie_ccu`` 2%     0.846% (5.92 mV) 0.832% (5.83 mV) run 23
-sum            3%     1.027%           1.053%           ``make ir-sum`` on
+``ccu_tile``   1%     0.164%           0.196%           run 26
+``kratie_ccu`` 2%     0.862% (6.04 mV) 0.864% (6.05 mV) run 26
+sum            3%     1.026%           1.060%           ``make ir-sum`` on
                                                         both
 ============== ====== ================ ================ ===================
 
-The drop is computed at TT (0.7 V) with the workload's power, 174.4 mW for
-the macro in run 23, and the SRAMs at the specification's 3 mW (256x64) and
+The drop is computed at TT (0.7 V) with the workload's power, 174.9 mW for
+the macro in run 26, and the SRAMs at the specification's 3 mW (256x64) and
 5 mW (256x128). The drop from the chip's supply to the straps adds to these
 figures.
 
@@ -273,7 +275,9 @@ Views
 ``make handoff`` collects the views of both levels in
 ``build/handoff/ccu_tile`` and ``build/handoff/kratie_ccu``, and the
 register-file report and the own checks' results in ``build/handoff``. It
-stops on a file that is missing or empty.
+stops on a file that is missing or empty. The views of release 1.1 were
+written by ``make handoff`` on the build of run 26, after its ``make
+signoff``, and every file in the table below came from that build.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +348,11 @@ Known limits of this release
        or 40.
      - ``make tile-entries``, design review U2 (open item
        ``tile_entries``)
-   * - The views of this release come from run 23, whose outline is one
-       placement site narrower than the frozen one, inside the locked
-       die-area goal. The floorplans now set the frozen outline.
-     - 534.816 x 548.370 um against 535.032 x 548.370 um.
-     - Run 23
    * - The worst port register sits further from the mean than the flow's
        30 ps (Port timing above).
-     - 31.0 ps early at SS, against 62.5 ps allowed by sign-off.
-     - Sign-off ``clocks``, run 23
+     - 47.2 ps late at SS, against 62.5 ps allowed by sign-off.
+     - Sign-off ``clocks``, run 26
+   * - The SRAM models are typical only, so SRAM path slack, the macro's
+       power and the IR drop are estimates (SRAM models above).
+     - Flat access of 0.218 ns at every corner, derated by 10%.
+     - Platform views

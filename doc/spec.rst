@@ -328,7 +328,7 @@ The newest run is found by a 16-bit creation stamp per run, compared modulo
 2^16. Six-level walks keep two live stamps far closer than 2^15. Entries are thus consumed only at root admission and
 at an issue that reserves a new entry.
 
-In the routed tile of run 23 the file is 7,274 cells. Synthesis flattens the tile, so only the storage flops and
+In the routed tile of run 26 the file is 7,292 cells. Synthesis flattens the tile, so only the storage flops and
 clock gates keep the ``u_ctx_rf`` name, and ``make regfile-report`` finds
 the rest in the netlist. It follows the storage flops' outputs forward
 through logic to the read outputs (``rd_data``, ``rd_bypass``) or to the
@@ -344,50 +344,50 @@ part                                                cells
 =================================================== =======
 storage flops (45 stored bits x 32 entries)         1,440
 clock gates                                         64
-buffers of the gated clocks                         377
+buffers of the gated clocks                         374
 read and bypass paths                               1,564
-write data, write and read decode, bypass compare   3,829
-total                                               7,274
+write data, write and read decode, bypass compare   3,850
+total                                               7,292
 =================================================== =======
 
-Left out are 52 cells whose outputs also reach the scheduler, the result
+Left out are 53 cells whose outputs also reach the scheduler, the result
 buffer or the survivor compaction (buffers and a few enable gates), and the
-1,494 hold buffers on the scan path between the file's flops. Without its
-clock buffers the file is 6,897 cells, close to the 7,373 of the first
+1,143 hold buffers on the scan path between the file's flops. Without its
+clock buffers the file is 6,918 cells, close to the 7,373 of the first
 synthesis, which kept the hierarchy.
 
-The cells cover 1,130 um2. Their box runs from (52.65, 5.94) to
-(103.19, 70.74) um of the tile, 50.54 x 64.80 um or 19% of the tile. In the
+The cells cover 1,132 um2. Their box runs from (56.05, 4.05) to
+(109.57, 68.58) um of the tile, 53.51 x 64.53 um or 20% of the tile. In the
 top the box is at:
 
 ====== ====== ======================== ===================================
 tile   orient origin (um)              register file box (um)
 ====== ====== ======================== ===================================
-0      R0     (2.160, 409.050)         (54.81, 414.99) to (105.35, 479.79)
-1      R0     (137.232, 409.050)       (189.88, 414.99) to (240.43, 479.79)
-2      R0     (272.448, 409.050)       (325.10, 414.99) to (375.64, 479.79)
-3      R0     (407.520, 409.050)       (460.17, 414.99) to (510.71, 479.79)
-4      MX     (2.160, 2.160)           (54.81, 68.53) to (105.35, 133.33)
-5      MX     (137.232, 2.160)         (189.88, 68.53) to (240.43, 133.33)
-6      MX     (272.448, 2.160)         (325.10, 68.53) to (375.64, 133.33)
-7      MX     (407.520, 2.160)         (460.17, 68.53) to (510.71, 133.33)
+0      R0     (2.160, 409.050)         (58.21, 413.10) to (111.73, 477.63)
+1      R0     (137.376, 409.050)       (193.43, 413.10) to (246.94, 477.63)
+2      R0     (272.448, 409.050)       (328.50, 413.10) to (382.01, 477.63)
+3      R0     (407.664, 409.050)       (463.72, 413.10) to (517.23, 477.63)
+4      MX     (2.160, 2.160)           (58.21, 70.69) to (111.73, 135.22)
+5      MX     (137.376, 2.160)         (193.43, 70.69) to (246.94, 135.22)
+6      MX     (272.448, 2.160)         (328.50, 70.69) to (382.01, 135.22)
+7      MX     (407.664, 2.160)         (463.72, 70.69) to (517.23, 135.22)
 ====== ====== ======================== ===================================
 
-The placer puts the four plane lanes (18,331 cells) west of the file, so
-only 540 lane cells are in the file's box. Trimmed by 2% of their cells on
-each side, the lanes span (17.3, 21.5) to (69.1, 132.7) um and meet the
-file's box in a strip 16.5 um wide. Global route has no overflow. Per gcell
-we take the busier direction's usage over its capacity. The router counts
-its 25% derating and the blockages as used, so an empty gcell reads about
-25%:
+The placer puts the four plane lanes (18,314 cells) west of the file, so
+only 448 lane cells are in the file's box (run 26). Trimmed by 2% of their
+cells on each side, the lanes span (17.3, 18.8) to (65.8, 132.7) um and meet
+the file's box in a strip 9.7 um wide. Global route has no overflow. Per
+gcell we take the busier direction's usage over its capacity. The router
+counts its 25% derating and the blockages as used, so an empty gcell reads
+about 25%:
 
 =================== ====== =============== =====================
 region              mean   90th percentile gcells at 80% or more
 =================== ====== =============== =====================
-tile                56%    72%             3.7%
-register file box   63%    78%             7.3%
-lanes, trimmed      55%    70%             2.2%
-strip of both       59%    74%             3.4%
+tile                56%    72%             3.6%
+register file box   63%    78%             7.2%
+lanes, trimmed      55%    69%             1.7%
+strip of both       57%    71%             2.8%
 =================== ====== =============== =====================
 
 Congestion is thus highest in the file's own box, and the lanes sit beside
@@ -730,14 +730,15 @@ of its input paths and from the hold of its output paths, and a late one
 takes d ps from the other two. Sign-off times every port path with its
 register's real arrival, so a budget holds for every register whose own
 port paths keep positive slack, and the offset that a register can take is
-that slack. In run 23 the tightest port paths kept 45.9 ps of setup at SS
-(``lch_credit`` into ``u_survivor.credit_returned_reg``, flow timing; 50.9 ps
-at sign-off) and 19.1 ps of hold at FF (``gfe_data[8]`` into
-``u_feeder.arrival_fields_reg[8]``, 13.8 ps at sign-off), so no offset broke
-a budget. The registers beyond the plan's 30 ps were the feeder's arrival
-registers, up to 31.0 ps early at sign-off, whose input paths kept at least
-301.3 ps of setup at SS and which drive no output (run 22: the depth unit's
-write-data registers, 32.3 ps early). The 30 ps is therefore a target of the
+that slack. In run 26 the tightest port paths kept 74.6 ps of setup at SS
+(``lch_credit`` into ``u_survivor.credit_returned_reg``) and 13.4 ps of hold
+at FF (``apb_pwrite`` into ``u_apb_slave.write_reg``) at sign-off, so no
+offset broke a budget. The register furthest from the mean was
+``u_axi.axi_araddr_reg[3]``, 47.2 ps late at SS, which launches an AXI
+address output. A late output register takes its offset from the output's
+setup, and no output kept less than 176.9 ps of setup at SS (run 23: the
+feeder's arrival registers, up to 31.0 ps early, whose input paths kept at
+least 301.3 ps of setup). The 30 ps is therefore a target of the
 clock ECO, not a bound that the budgets need, and sign-off's own check holds every offset
 within 62.5 ps.
 

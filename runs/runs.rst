@@ -93,6 +93,14 @@ again before the commit named.
                          to GDS                                                          final report; sign-off
                                                                                          failed electrical (1 pin
                                                                                          33.05 fF); frozen outline
+26  ccu_tile   2d8c05f   clean rebuild  +17.6     0        +15.7 / +6.2  0        0     make signoff in a fresh
+                         to GDS                                                          clone; SIGNOFF PASS, equal
+                                                                                         to run 25; --release PASS
+26  kratie_ccu 2d8c05f   clean rebuild  +74.6     0        +14.3 / +13.4 0        0     same make signoff; SIGNOFF
+                         to GDS                                                          PASS at the first attempt;
+                                                                                         16 route-fix buffers on
+                                                                                         tile outputs; own checks
+                                                                                         pass; 53.0%
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -101,7 +109,9 @@ first sign-off of the tile (runs 10 and 12), first sign-off of the top
 (run 14), decap fill and the top's routed clock ECO (runs 15 and 16), the
 top's slew margin, the route fix and a clean rebuild (runs 17 to 20), tile
 pin limits and a full clean rebuild (runs 21 and 22), output buffers at
-the tile pins and the release build (run 23).
+the tile pins and the release build (run 23), the third reserve cut and
+the frozen outline (runs 24 and 25), the route fix's capacitance bound and
+the clean sign-off (run 26).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's
