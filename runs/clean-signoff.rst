@@ -113,3 +113,13 @@ own checks' PASS lines.
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ccu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+and the top's::
+
+    PASS  drc          3 of 3 items passed, 2960 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kratie_ccu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared their figures with ``runs/signoff.csv`` as run 26 recorded
+it, and both drew the same DRC windows as the plain runs (tile 37 of 182,
+top 594 of 2,970), so the rest of each die was not checked by the deck.

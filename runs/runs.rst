@@ -100,7 +100,8 @@ again before the commit named.
                          to GDS                                                          PASS at the first attempt;
                                                                                          16 route-fix buffers on
                                                                                          tile outputs; own checks
-                                                                                         pass; 53.0%
+                                                                                         pass; 53.0%; --release
+                                                                                         PASS
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock

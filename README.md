@@ -24,9 +24,9 @@ gave **SIGNOFF PASS** on the tile (27 checks) and on the top (29
 checks) at the first attempt, and every own check passed, flat timing
 included. `make handoff` on the same build wrote every view that the
 integration notes list. Commits after 2d8c05f change only documents, run
-records, pictures and `signoff/pending`. `signoff run --release` gave
-SIGNOFF PASS on the tile (28 checks); on the top it had not ended when
-this was written.
+records, pictures and `signoff/pending`. `signoff run --release` on the
+same build gave SIGNOFF PASS on the tile (28 checks) and on the top (30
+checks).
 
 Release 1.0 (tag `v1.0`) was run 23's build. Its two levels passed only
 after a mend of the tile's sign-off configuration and a second route fix
