@@ -41,7 +41,7 @@ endef
 .PHONY: model-check model-sharing tile-entries all libs synth-tile floorplan-tile place-tile abstract-tile clock-tile \
 	route-tile groute-tile droute-tile eco-route-tile finish-tile abstract-top handoff eco-route-top route-fix-top groute-top droute-top finish-top route-top \
 	synth-top floorplan-top place-top clock-top images regfile-picture early early-tile early-top check-floorplan \
-	ci ci-tile ci-top clean FORCE
+	scan-chains-tile scan-chains-top ci ci-tile ci-top clean FORCE
 
 all: place-tile place-top
 
@@ -75,7 +75,7 @@ place-tile: floorplan-tile
 	  LEVEL=ccu_tile $(OPENROAD) flow/lib/place.tcl > $(TILE)/place.log 2>&1)
 
 clock-tile: place-tile
-	$(call stage,$(TILE)/clock.stamp,$(TILE)/place.stamp $(OPEN) flow/lib/report.tcl flow/ccu_tile/clock.tcl flow/ccu_tile/eco.tcl $(TILE_SDC),\
+	$(call stage,$(TILE)/clock.stamp,$(TILE)/place.stamp $(OPEN) flow/lib/scan.tcl flow/lib/report.tcl flow/ccu_tile/clock.tcl flow/ccu_tile/eco.tcl $(TILE_SDC),\
 	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/clock.tcl > $(TILE)/clock.log 2>&1 && \
 	  LEVEL=ccu_tile $(OPENROAD) flow/ccu_tile/eco.tcl > $(TILE)/eco.log 2>&1)
 
@@ -134,7 +134,7 @@ place-top: floorplan-top
 	  LEVEL=kratie_ccu $(OPENROAD) flow/lib/place.tcl > $(TOP)/place.log 2>&1)
 
 clock-top: place-top
-	$(call stage,$(TOP)/clock.stamp,$(TOP)/place.stamp $(OPEN) flow/lib/report.tcl flow/kratie_ccu/clock.tcl flow/kratie_ccu/eco.tcl $(TOP_SDC),\
+	$(call stage,$(TOP)/clock.stamp,$(TOP)/place.stamp $(OPEN) flow/lib/scan.tcl flow/lib/report.tcl flow/kratie_ccu/clock.tcl flow/kratie_ccu/eco.tcl $(TOP_SDC),\
 	  LEVEL=kratie_ccu $(OPENROAD) flow/kratie_ccu/clock.tcl > $(TOP)/clock.log 2>&1 && \
 	  LEVEL=kratie_ccu $(OPENROAD) flow/kratie_ccu/eco.tcl > $(TOP)/eco.log 2>&1)
 
@@ -186,15 +186,30 @@ HANDOFF_SDC = $(call stage,build/$(1)/handoff_sdc.stamp,build/$(1)/finish.stamp 
 	    SIGNOFF_MODE=$$mode LEVEL=$(1) $(OPENROAD) flow/lib/handoff_sdc.tcl > build/$(1)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
 	  done)
 
+# Scan chains of each routed level for test pattern generation, traced
+# through repeaters and written to its views as a DEF SCANCHAINS section
+# (LEVEL_scan.def) and a table (LEVEL_scan_chains.txt). The top's chains 0
+# to 31 pass through the tiles, whose chain lengths come from the tile's
+# table, so that table is an input of the top's stage.
+SCAN_CHAINS = $(call stage,build/$(1)/scan_chains.stamp,build/$(1)/finish.stamp flow/lib/scan_chains.tcl flow/lib/scan_trace.tcl $(2),\
+	  LEVEL=$(1) $(OPENROAD) flow/lib/scan_chains.tcl 2>&1 | tee build/$(1)/scan_chains.log | grep -E '^(PASS|FAIL)')
+
+scan-chains-tile: finish-tile
+	$(call SCAN_CHAINS,ccu_tile)
+
+scan-chains-top: finish-top scan-chains-tile
+	$(call SCAN_CHAINS,kratie_ccu,$(TILE)/views/ccu_tile_scan_chains.txt)
+
 # Each level's views, GDS and SPEF, and beside them the register-file
 # report and the own checks' result lines from build/checks. A file that is
 # missing or empty stops it.
 HANDOFF_FILES = final.gds final.spef views/$(1).v views/$(1).lef \
-	$(foreach corner,slow typical fast,views/$(1)_$(corner).lib) $(foreach mode,func shift,views/$(1)_$(mode).sdc)
+	$(foreach corner,slow typical fast,views/$(1)_$(corner).lib) $(foreach mode,func shift,views/$(1)_$(mode).sdc) \
+	views/$(1)_scan.def views/$(1)_scan_chains.txt
 OWN_CHECK_LOGS := scan_shift_tile scan_shift_top reset_rtl reset_netlist flat_timing ir_sum regfile_report \
 	vt_mix_ccu_tile vt_mix_kratie_ccu
 
-handoff: abstract-tile abstract-top
+handoff: abstract-tile abstract-top scan-chains-tile scan-chains-top
 	$(call HANDOFF_SDC,ccu_tile)
 	$(call HANDOFF_SDC,kratie_ccu)
 	rm -rf build/handoff
@@ -299,12 +314,17 @@ vt-mix:
 
 # Clock insertion, clock buffers and hold buffers of each routed level at
 # SS, with the hold buffers of each stage from its log. Not a sign-off check.
+# FIGURES_STAGE=eco or global_route judges the levels before detailed
+# routing, on estimated wires.
 .PHONY: clock-figures
 clock-figures:
 	mkdir -p build/checks
+	stage=$(or $(FIGURES_STAGE),final); \
 	status=0; \
 	for level in ccu_tile kratie_ccu; do \
-	  LEVEL=$$level $(OPENROAD) -threads 2 scripts/clock_figures.tcl 2>&1 | tee build/checks/clock_figures_$$level.log | grep -E '^(PASS|FAIL)' || status=1; \
+	  log=build/checks/clock_figures_$$level.log; \
+	  if [ "$$stage" != final ]; then log=build/checks/clock_figures_$${level}_$$stage.log; fi; \
+	  LEVEL=$$level FIGURES_STAGE=$$stage $(OPENROAD) -threads 2 scripts/clock_figures.tcl 2>&1 | tee $$log | grep -E '^(PASS|FAIL)' || status=1; \
 	done; \
 	exit $$status
 

@@ -87,13 +87,7 @@ proc stitch_scan_chains {clock chains {band_um 10.0}} {
     set order [concat \
       [snake [lrange $band_flops 0 [expr {$middle - 1}]] $band 1] \
       [snake [lrange $band_flops $middle end] $band 0]]
-    if {[string match $::sync_first_stage_pattern [[lindex $order end] getName]]} {
-      set i [llength $order]
-      while {[incr i -1] > 0 && [string match $::sync_first_stage_pattern [[lindex $order $i] getName]]} {}
-      set tail [lindex $order $i]
-      set order [lreplace $order $i $i]
-      lappend order $tail
-    }
+    set order [end_off_first_stage $order]
 
     set chain [lindex $chains $k]
     set previous [chain_start [$block findBTerm [bus_bit scan_in $chain]] [lindex $order 0]]
@@ -106,6 +100,20 @@ proc stitch_scan_chains {clock chains {band_um 10.0}} {
     chain_end [$block findBTerm [bus_bit scan_out $chain]] [lindex $order end] $previous
     puts "scan: chain $chain ($clock) holds [llength $order] flops"
   }
+}
+
+# A chain that would end on a synchronizer's first stage ends on the
+# nearest flop before it that is none.
+proc end_off_first_stage {order} {
+  if {![string match $::sync_first_stage_pattern [[lindex $order end] getName]]} {
+    return $order
+  }
+  set i [llength $order]
+  while {[incr i -1] > 0 && [string match $::sync_first_stage_pattern [[lindex $order $i] getName]]} {}
+  set tail [lindex $order $i]
+  set order [lreplace $order $i $i]
+  lappend order $tail
+  return $order
 }
 
 # Flops {inst x y} in rows of height band, upward or downward, each row
@@ -175,8 +183,9 @@ proc chain_end {bterm near last} {
 }
 
 # Drivers left loading nothing once a port has moved: the tie cell, or its
-# buffer and the tie behind it.
-proc remove_unloaded_drivers {net} {
+# buffer and the tie behind it. With a pattern, only drivers whose master
+# matches it go.
+proc remove_unloaded_drivers {net {masters .}} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver ""
     set loads 0
@@ -187,7 +196,7 @@ proc remove_unloaded_drivers {net} {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq ""} {
+    if {$loads > 0 || $driver eq "" || ![regexp $masters [[$driver getMaster] getName]]} {
       return
     }
     set next "NULL"
@@ -211,4 +220,177 @@ proc bus_bit {name index} {
     }
   }
   error "no port $name\[$index\]"
+}
+
+# Chains in tree order
+# Stitching by position at placement joins flops on different leaves of the
+# tree, whose skew then costs hold buffers on most links. Once the tree is
+# built, each domain's chains are stitched again along the tree: the flops
+# of one leaf net in a row, and the branches of each net taken nearest
+# first, so that most links stay within a leaf and the rest join nearby
+# leaves of one branch, which the tree balances.
+proc clock_pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Scan flops clocked by a net, and the nets of the buffers and gates below it.
+proc tree_fanout {net} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {($pin eq "A" && [regexp {^(BUF|HB)} $master]) || ($pin eq "CLK" && [string match ICG* $master])} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $flops $branches]
+}
+
+proc tree_flops {net} {
+  lassign [tree_fanout $net] flops branches
+  foreach branch $branches {
+    lappend flops {*}[tree_flops $branch]
+  }
+  return $flops
+}
+
+proc nearest_flop {flops x y} {
+  set best -1
+  set best_distance -1
+  set index 0
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+# The flops below a net in chain order, walked from the position in
+# ::scan_walk, which moves along.
+proc tree_walk {net} {
+  lassign [tree_fanout $net] flops branches
+  set items {}
+  if {[llength $flops]} {
+    lappend items [list leaf $flops]
+  }
+  foreach branch $branches {
+    set below [tree_flops $branch]
+    if {[llength $below]} {
+      lappend items [list branch $below $branch]
+    }
+  }
+  set order {}
+  while {[llength $items]} {
+    lassign $::scan_walk x y
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [lindex [nearest_flop [lindex $item 1] $x $y] 1]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind left branch
+    set items [lreplace $items $best $best]
+    if {$kind eq "branch"} {
+      lappend order {*}[tree_walk $branch]
+      continue
+    }
+    while {[llength $left]} {
+      set index [lindex [nearest_flop $left {*}$::scan_walk] 0]
+      set inst [lindex $left $index]
+      lappend order $inst
+      set ::scan_walk [$inst getLocation]
+      set left [lreplace $left $index $index]
+    }
+  }
+  return $order
+}
+
+proc restitch_scan_chains {clock chains} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm [bus_bit scan_in [lindex $chains 0]]]
+  set ::scan_walk [list [[$port getBBox] xMin] [[$port getBBox] yMin]]
+  set order [tree_walk [[$block findBTerm $clock] getNet]]
+
+  # every scan flop of the domain, once
+  set expected 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source $inst] eq $clock} {
+      incr expected
+    }
+  }
+  if {[llength [lsort -unique $order]] != $expected || [llength $order] != $expected} {
+    error "scan: the tree of $clock reaches [llength $order] scan flops, the domain holds $expected"
+  }
+
+  set old_nets {}
+  set total [llength $order]
+  set count [llength $chains]
+  for {set k 0} {$k < $count} {incr k} {
+    set chain_flops [lrange $order [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    set chain_flops [end_off_first_stage $chain_flops]
+
+    # The ports keep the buffers that the first stitching gave them.
+    set chain [lindex $chains $k]
+    set previous [chain_start [$block findBTerm [bus_bit scan_in $chain]] [lindex $chain_flops 0]]
+    foreach inst $chain_flops {
+      set si [$inst findITerm SI]
+      lappend old_nets [[$si getNet] getName]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out_net [[$block findBTerm [bus_bit scan_out $chain]] getNet]
+    set out_buffer ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_buffer [$iterm getInst]
+      }
+    }
+    if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+      error "scan: scan_out $chain has no buffer of its own"
+    }
+    set input [$out_buffer findITerm A]
+    lappend old_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $previous
+    set links 0
+    set same_leaf 0
+    set late 0
+    foreach from [lrange $chain_flops 0 end-1] to [lrange $chain_flops 1 end] {
+      incr links
+      if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} {
+        incr same_leaf
+      } elseif {[clock_pin_arrival [$to findITerm CLK]] - [clock_pin_arrival [$from findITerm CLK]] > 10.0} {
+        incr late
+      }
+    }
+    puts "scan: chain $chain ($clock) stitched again in tree order, [llength $chain_flops] flops, $same_leaf of $links links within one leaf, $late captured over 10 ps later than launched"
+  }
+
+  # Repair buffers of the old links that now drive nothing
+  foreach name [lsort -unique $old_nets] {
+    remove_unloaded_drivers [$block findNet $name] {^(BUF|HB)}
+  }
 }
