@@ -1,9 +1,10 @@
-# Clock insertion, clock buffers and hold buffers of one routed level at SS.
+# Clock insertion, clock buffers and hold buffers of one level at SS.
 # Run from the repository as:
 #   LEVEL=ccu_tile openroad -exit -no_init -threads 2 scripts/clock_figures.tcl
-# FIGURES_DB and FIGURES_SPEF name other files than the level's final ones.
-# The hold buffers of each stage are read from the stage logs in
-# build/LEVEL and must add up to those in the database.
+# FIGURES_STAGE is eco, global_route or final (the default), and
+# FIGURES_DB and FIGURES_SPEF name other files than the stage's own. The
+# hold buffers of each stage up to that one are read from the stage logs
+# in build/LEVEL and must add up to those in the database.
 
 proc argument {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -21,9 +22,19 @@ if {![info exists ::env(LEVEL)] || $::env(LEVEL) ni {ccu_tile kratie_ccu}} {
   fail "LEVEL must be ccu_tile or kratie_ccu"
 }
 set level $::env(LEVEL)
-set database [argument FIGURES_DB build/$level/final.odb]
-set spef [argument FIGURES_SPEF build/$level/final.spef]
-foreach file [list $database $spef] {
+set stage [argument FIGURES_STAGE final]
+if {$stage ni {eco global_route final}} {
+  fail "FIGURES_STAGE must be eco, global_route or final"
+}
+set database [argument FIGURES_DB build/$level/$stage.odb]
+set files [list $database]
+if {$stage eq "final"} {
+  set spef [argument FIGURES_SPEF build/$level/final.spef]
+  lappend files $spef
+} elseif {[argument FIGURES_SPEF ""] ne ""} {
+  fail "FIGURES_SPEF is read at the final stage alone"
+}
+foreach file $files {
   if {![file readable $file]} {
     fail "no file $file"
   }
@@ -44,44 +55,37 @@ if {$block eq "NULL" || [$block getName] ne $level} {
   fail "$database does not hold $level"
 }
 
-# sign-off's functional constraints on the extracted wires
+# sign-off's functional constraints
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 if {[catch {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  read_spef $spef
 } message]} {
-  fail "cannot read the constraints or $spef: $message"
+  fail "cannot read the constraints: $message"
 }
 
-# The SPEF must cover every loaded driver, or some arrivals would be taken
-# on wires without parasitics. Tie cells and dummy loads drive nothing.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
-  fail "cannot read the parasitic annotation report"
+# The final stage is timed on its extracted wires, and the earlier ones
+# on the estimates that the flow makes there.
+source [file join [file dirname [info script]] measure.tcl]
+if {$stage eq "final"} {
+  if {[catch {read_spef $spef} message]} {
+    fail "cannot read $spef: $message"
+  }
+  set wires "extracted wires ([file tail $spef])"
+} elseif {[catch {estimate_wires [dict get {eco placement global_route global_route} $stage]} wires]} {
+  fail "cannot estimate the wires of $database: $wires"
 }
-set loaded {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    continue
-  }
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  if {[$edges has_next]} {
-    lappend loaded $name
-  }
-  $edges finish
+
+# Every loaded driver must have parasitics, or some arrivals would be
+# taken on bare wires.
+if {[catch {unannotated_drivers} result]} {
+  fail $result
 }
-puts "parasitics: [llength $loaded] loaded drivers without them, $partial with some loads missing"
+lassign $result loaded partial
+puts "parasitics from $wires: [llength $loaded] loaded drivers without them, $partial with some loads missing"
 if {[llength $loaded] || $partial} {
-  fail "$spef misses parasitics on [llength $loaded] loaded drivers ([lindex $loaded 0]) and in part on $partial"
+  fail "$wires miss parasitics on [llength $loaded] loaded drivers ([lindex $loaded 0]) and in part on $partial"
 }
 
 # Masters sorted once, as the routed top holds millions of fill cells.
@@ -186,10 +190,10 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   lassign [lindex $flops 0] low first
   lassign [lindex $flops end] high last
   set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-  puts [format "insertion %s at SS: %.1f to %.1f ps, spread %.1f ps, mean %.1f ps, 5th to 95th percentile %.1f to %.1f ps (%d flops)" \
-    $clock $low $high [expr {$high - $low}] $mean \
+  puts [format "insertion %s at SS on %s: %.1f to %.1f ps, spread %.1f ps, mean %.1f ps, 5th to 95th percentile %.1f to %.1f ps (%d flops)" \
+    $clock $wires $low $high [expr {$high - $low}] $mean \
     [lindex $values [expr {int(0.05 * $count)}]] [lindex $values [expr {int(0.95 * $count)}]] $count]
-  puts "insertion $clock at SS: earliest $first, latest $last"
+  puts "insertion $clock at SS on $wires: earliest $first, latest $last"
   dict set insertion $clock [list $low $high [expr {$high - $low}]]
 
   set by_pads {}
@@ -198,8 +202,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
   foreach pad_count [lsort -integer [dict keys $by_pads]] {
     set group [dict get $by_pads $pad_count]
-    puts [format "insertion %s at SS behind %d balance pads: %d flops, %.1f to %.1f ps" \
-      $clock $pad_count [llength $group] [lindex $group 0] [lindex $group end]]
+    puts [format "insertion %s at SS on %s behind %d balance pads: %d flops, %.1f to %.1f ps" \
+      $clock $wires $pad_count [llength $group] [lindex $group 0] [lindex $group end]]
   }
 }
 if {![dict exists $insertion clk]} {
@@ -307,21 +311,27 @@ proc repaired {text} {
   return $count
 }
 
+# Only the stages up to FIGURES_STAGE have left buffers in the database.
 set stages {}
 dict set stages clock [repaired [log_text eco]]
-dict set stages {global route} [repaired [log_text global_route]]
-dict set stages {routed ECO} [repaired [log_text route_eco]]
-set text [log_text route_clean]
-if {![regexp {route clean: (\d+) hold buffers put in front} $text -> patches]} {
-  fail "build/$level/route_clean.log gives no count of hold patches"
+if {$stage ne "eco"} {
+  dict set stages {global route} [repaired [log_text global_route]]
 }
-dict set stages {route clean-up} [repaired $text]
-dict set stages {clean-up patches} $patches
-if {[info exists route_fix]} {
-  if {![regexp {route fix: \d+ slew buffers, (\d+) hold buffers} [log_text route_fix] -> fixes]} {
-    fail "build/$level/route_fix.log gives no count of hold buffers"
+set patches 0
+if {$stage eq "final"} {
+  dict set stages {routed ECO} [repaired [log_text route_eco]]
+  set text [log_text route_clean]
+  if {![regexp {route clean: (\d+) hold buffers put in front} $text -> patches]} {
+    fail "build/$level/route_clean.log gives no count of hold patches"
   }
-  dict set stages {route fix} $fixes
+  dict set stages {route clean-up} [repaired $text]
+  dict set stages {clean-up patches} $patches
+  if {[info exists route_fix]} {
+    if {![regexp {route fix: \d+ slew buffers, (\d+) hold buffers} [log_text route_fix] -> fixes]} {
+      fail "build/$level/route_fix.log gives no count of hold buffers"
+    }
+    dict set stages {route fix} $fixes
+  }
 }
 
 set found {repair 0 patch 0 fix 0}
@@ -341,57 +351,34 @@ foreach inst [$block getInsts] {
   dict set hold_names $name 1
   set hold_area [expr {$hold_area + [lindex [dict get $kinds [[$inst getMaster] getName]] 1]}]
 }
-set logged [expr {[dict get $stages clock] + [dict get $stages {global route}] \
-  + [dict get $stages {routed ECO}] + [dict get $stages {route clean-up}]}]
+set logged 0
+foreach name {clock {global route} {routed ECO} {route clean-up}} {
+  if {[dict exists $stages $name]} {
+    incr logged [dict get $stages $name]
+  }
+}
 if {$logged != [dict get $found repair]} {
-  fail "the logs give $logged hold buffers of repair_timing, the database holds [dict get $found repair]"
+  fail "the logs up to $stage give $logged hold buffers of repair_timing, the database holds [dict get $found repair]"
 }
 if {$patches != [dict get $found patch]} {
-  fail "route_clean.log gives $patches hold patches, the database holds [dict get $found patch]"
+  fail "the logs up to $stage give $patches hold patches of the route clean-up, the database holds [dict get $found patch]"
 }
 set fixes_found [dict get $found fix]
 if {[dict exists $stages {route fix}] ? [dict get $stages {route fix}] != $fixes_found : $fixes_found > 0} {
-  fail "route_fix.log and the database disagree on the route fix's hold buffers ($fixes_found in the database)"
+  fail "the logs up to $stage and the database disagree on the route fix's hold buffers ($fixes_found in the database)"
 }
 set hold_total [tcl::mathop::+ {*}[dict values $stages]]
-dict for {stage count} $stages {
-  puts [format "hold buffers, %s: %d" $stage $count]
+dict for {name count} $stages {
+  puts [format "hold buffers, %s: %d" $name $count]
 }
 
-# What the hold buffers protect: the pins at the end of each chain of them.
-proc ends {inst} {
-  global ends_of hold_names
-  set name [$inst getName]
-  if {[dict exists $ends_of $name]} {
-    return [dict get $ends_of $name]
-  }
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      if {[dict exists $hold_names [[$load getInst] getName]]} {
-        lappend pins {*}[ends [$load getInst]]
-      } else {
-        lappend pins [[$load getMTerm] getName]
-      }
-    }
-    if {[llength [[$iterm getNet] getBTerms]]} {
-      lappend pins port
-    }
-  }
-  set pins [lsort -unique $pins]
-  dict set ends_of $name $pins
-  return $pins
-}
 set ends_of {}
 set scan_only 0
 foreach name [dict keys $hold_names] {
-  if {[ends [$block findInst $name]] eq "SI"} {
+  set pins [lsort -unique [lmap key [ends [$block findInst $name]] {
+    expr {[string match {port *} $key] ? "port" : [[$key getMTerm] getName]}
+  }]]
+  if {$pins eq "SI"} {
     incr scan_only
   }
 }
@@ -436,5 +423,5 @@ foreach leaves {"one leaf net" "two leaf nets"} {
 }
 
 lassign [dict get $insertion clk] low high spread
-puts [format "PASS clock_figures %s: clk insertion %.1f to %.1f ps, spread %.1f ps (SS); %d clock buffers; %d hold buffers, %.1f%% of %d cells" \
-  $level $low $high $spread $clock_total $hold_total [expr {100.0 * $hold_total / $cells}] $cells]
+puts [format "PASS clock_figures %s at %s on %s: clk insertion %.1f to %.1f ps, spread %.1f ps (SS); %d clock buffers; %d hold buffers, %.1f%% of %d cells" \
+  $level $stage $wires $low $high $spread $clock_total $hold_total [expr {100.0 * $hold_total / $cells}] $cells]
