@@ -15,9 +15,11 @@ estimate_parasitics -placement
 # timing repair after the tree
 repair_design
 repair_timing -setup -skip_last_gasp
-# Hold inside a level reads a few ps worse in flat timing than alone, so
-# we keep 10 ps of hold margin.
-repair_timing -hold -hold_margin 10
+# On run 28, endpoints mended here lost up to 4.2 ps of hold (99th
+# percentile, 6.7 at most) between these placement estimates and
+# sign-off's extracted wires, so we keep 4 ps of hold margin. The routed
+# ECO mends the rest on extracted wires.
+repair_timing -hold -hold_margin 4
 
 detailed_placement
 check_placement -verbose

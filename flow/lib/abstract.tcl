@@ -30,6 +30,67 @@ if {$limited == 0} {
   error "abstract: no input pin in $view"
 }
 
+# Input constraints with the derates
+# write_timing_model leaves out the timing derates, so each input's setup
+# and hold constraints miss 5% of the clock insertion and of the logic
+# behind the pin, which flat timing counts: 5 to 11 ps of hold at the fast
+# corner on the tile. Each constraint gets the difference that the level's
+# own timing shows on the worst path from the pin, with the derates and
+# without them. The path's start arrival is taken out, since the input
+# delays count from a derated reference register.
+proc input_checks {} {
+  set checks {}
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach {delay check} {min hold max setup} {
+        foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          set start [get_property [lindex [get_property $path points] 0] arrival]
+          dict set checks [get_full_name $port] $check $edge [list [get_property $path slack] $start]
+        }
+      }
+    }
+  }
+  return $checks
+}
+set derated [input_checks]
+unset_timing_derate
+set plain [input_checks]
+
+set lines {}
+set pin ""
+set check ""
+set shifted 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> kind]} {
+    set check $kind
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    set constrained $edge
+  } elseif {$check ne "" && [regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value]} {
+    if {![dict exists $derated $pin $check $constrained] || ![dict exists $plain $pin $check $constrained]} {
+      error "abstract: no $check path from $pin ($constrained) for the constraint in $view"
+    }
+    lassign [dict get $derated $pin $check $constrained] slack start
+    lassign [dict get $plain $pin $check $constrained] plain_slack plain_start
+    set sign [expr {$check eq "hold" ? 1 : -1}]
+    set offset [expr {$plain_slack - $slack + $sign * ($start - $plain_start)}]
+    if {abs($offset) > 50.0} {
+      error "abstract: derates move the $check constraint of $pin by $offset ps"
+    }
+    set line [format {%svalues("%.5f");} $indent [expr {$value + $offset}]]
+    incr shifted
+  }
+  lappend lines $line
+}
+set text [join $lines "\n"]
+if {$shifted == 0} {
+  error "abstract: no input constraint in $view"
+}
+puts "abstract: $shifted input constraints of $view moved by the derates"
+
 # Output pin load limit
 # Nor does it limit the outputs' load. Each output pin gets the load that
 # the level's constraints time it with, so the parent buffers a longer net.

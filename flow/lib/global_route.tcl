@@ -22,12 +22,16 @@ foreach {corner check} {slow max fast min} {
 # the nets that the repair touched.
 global_route -start_incremental
 repair_design {*}[repair_slew_args]
-repair_timing -setup -skip_last_gasp -repair_tns 50
+# Run 28's tile met setup here with nothing to spare and came out 1.6 ps
+# short once routed, so repair keeps 10 ps.
+repair_timing -setup -skip_last_gasp -repair_tns 50 -setup_margin 10
 # Hold here reroutes incrementally after every buffer before the next
 # endpoint is judged. A level may leave hold to the tree's repair and the
-# routed ECO, which repairs on extracted wires (groute_hold_repair 0).
+# routed ECO, which repairs on extracted wires (groute_hold_repair 0). On
+# run 28's tile, endpoints under 15 ps here lost up to 4.1 ps (99th
+# percentile) by sign-off's extracted wires, hence the 4 ps margin.
 if {![info exists groute_hold_repair] || $groute_hold_repair} {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 4
 }
 detailed_placement
 check_placement -verbose
