@@ -1,4 +1,5 @@
 source flow/lib/open.tcl
+source flow/lib/scan.tcl
 
 load_stage place
 set_dont_use $dont_use_cells
@@ -25,8 +26,12 @@ foreach pin [concat $sram_pins $tile_pins] {
   $pin disconnect
 }
 
+# The builder's insertion-delay model for the clock gates put the gated
+# groups 150 ps behind the leaves (505 to 729 ps, 95th percentile 695 ps,
+# on run 28's placement); without it they sat from 459 to 676 ps (95th
+# percentile 626 ps).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -apply_ndr none
+  -sink_clustering_enable -balance_levels -no_insertion_delay -apply_ndr none
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -131,89 +136,27 @@ proc pad_input {iterm} {
   incr pad_count
 }
 
-# Gate and leaf balancing
-# Each gated branch comes out tight, but the branches sit up to 150 ps
-# apart, since the builder balances gates coarsely. Every group is brought
-# up to the latest one by delay buffers in front of its gate or leaf. With
-# the 95th percentile as the target, the groups above it, port registers
-# among them, stayed 100 to 150 ps late and hold repair ran out of buffers.
-set groups [balance_groups]
-set means {}
-dict for {point pins} $groups {
-  lappend means [group_mean $pins]
-}
-set means [lsort -real $means]
-set target [lindex $means end]
-puts [format "clock balance: %d groups, target arrival %.1f ps at the slow corner" [dict size $groups] $target]
-set pad_step 20.0
-
-# Late groups
-# Groups far from the tree's centre, such as the launcher's port registers
-# at the north edge, come out later than the target, and delay cannot help
-# them. Each gets a branch buffer of its own, fed from the nearest tree
-# buffer that is early enough, and is then padded like the others.
-set units [$block getDbUnitsPerMicron]
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && [clock_root [$inst findITerm A]] eq {clk 0}} {
-    lappend tree_buffers $inst
+# A group without a gate is padded in front of its own flops, not of its
+# leaf buffer, since the leaf can also drive other groups' buffers and
+# gates, which a pad there would delay too.
+proc pad_group {point pins} {
+  global pad_cell pad_count
+  if {[string match ICG* [[[$point getInst] getMaster] getName]]} {
+    pad_input $point
+    return
   }
-}
-set branch_count 0
-dict for {point pins} $groups {
-  set late [expr {[group_mean $pins] - $target}]
-  if {$late < 0.6 * $pad_step} {
-    continue
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($units) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($units) / [llength $pins]}]
   }
-  set wanted [expr {[arrival $point] - $late - 2 * $pad_step}]
-  lassign [$point getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach inst $tree_buffers {
-    set buffer_arrival [arrival [$inst findITerm Y]]
-    if {$buffer_arrival > $wanted || $buffer_arrival < $wanted - 6 * $pad_step} {
-      continue
-    }
-    lassign [$inst getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    continue
-  }
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_branch_$branch_count]
-  set net [odb::dbNet_create $block clock_branch_net_$branch_count]
-  $net setSigType CLOCK
-  $point disconnect
-  [$branch findITerm A] connect [[$best findITerm Y] getNet]
-  [$branch findITerm Y] connect $net
-  $point connect $net
-  $branch setLocation $x $y
-  $branch setPlacementStatus PLACED
-  incr branch_count
-}
-global_connect
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-puts "clock balance: $branch_count late groups on branches of their own"
-
-for {set pass 0} {$pass < 16} {incr pass} {
-  set padded 0
-  dict for {point pins} $groups {
-    if {$target - [group_mean $pins] > 0.6 * $pad_step} {
-      pad_input $point
-      incr padded
-    }
-  }
-  estimate_parasitics -placement
-  puts "clock balance: pass $pass padded $padded groups, $pad_count buffers in all"
-  if {$padded == 0} {
-    break
-  }
+  insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects [sta_pin [lindex $pins 0]]] \
+    -load_pins [lmap pin $pins {sta_pin $pin}] -location [list $x $y] \
+    -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+  incr pad_count
 }
 
 # Tile clock pins
@@ -306,24 +249,140 @@ foreach pin $tile_pins {
   set tile_latest [expr {max($tile_latest, [arrival $pin])}]
 }
 puts [format "clock balance: tile insertion %.1f ps, latest tile pin %.1f ps" $tile_insertion $tile_latest]
-for {set pass 0} {$pass < 20} {incr pass} {
-  set means {}
-  dict for {point pins} $groups {
-    lappend means [group_mean $pins]
+
+# Gate and leaf balancing
+# Each gated branch comes out tight, but the branches sit up to 220 ps
+# apart, since the builder balances gates coarsely. The target is the later
+# of the groups' 95th percentile and the tile pins' arrival plus the tile's
+# own insertion, so that the tiles' flops sit with the top's, and every
+# group below it is brought up to it by delay buffers in front of its gate
+# or leaf. Padding every group up to the latest one, as run 26 did, took
+# 1,557 delay buffers and put the median 180 ps above its own place at the
+# clock stage. The few groups above the target stay where the builder put
+# them: a branch from an earlier tree buffer, tried for them, added its
+# source's load to that buffer's other sinks and left them up to 170 ps
+# later instead.
+set groups [balance_groups]
+set means {}
+dict for {point pins} $groups {
+  lappend means [group_mean $pins]
+}
+set means [lsort -real $means]
+set percentile [lindex $means [expr {int(0.95 * [llength $means])}]]
+set target [expr {max($percentile, $tile_latest + $tile_insertion)}]
+puts [format "clock balance: %d groups from %.1f to %.1f ps, 95th percentile %.1f ps, target %.1f ps at the slow corner" \
+  [dict size $groups] [lindex $means 0] [lindex $means end] $percentile $target]
+set pad_step 20.0
+
+# Late port registers
+# A group above the target that holds port registers cannot stay there,
+# since the port budgets count from the registers' mean arrival. Such a
+# group is late for its distance from the clock port, as the AXI read data
+# registers at the west end of the spine are (722 ps against a target of
+# 670 on run 29), so a buffer up its own path cannot help. Its gate or leaf
+# gets a driver of its own, fed from the nearest tree buffer early enough
+# for the wire between them, and is then padded like the others. Only
+# these few groups move, so that no tree net takes more than one new load.
+set branch_sources {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [clock_root [$inst findITerm A]] eq {clk 0}} {
+    lappend branch_sources $inst
   }
-  set means [lsort -real $means]
-  set target [lindex $means [expr {int(0.5 * [llength $means])}]]
-  if {$target - $tile_insertion > $tile_latest - 0.6 * $pad_step} {
+}
+set port_flops [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[string match scan_* [get_full_name $port]]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set registers [get_fanout -from $port -endpoints_only -only_cells -flat]
+  } else {
+    set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  foreach register $registers {
+    dict set port_flops [get_full_name $register] 1
+  }
+}
+set late_count 0
+dict for {point pins} $groups {
+  set late [expr {[group_mean $pins] - $target}]
+  if {$late < 0.6 * $pad_step} {
+    continue
+  }
+  set ports 0
+  foreach pin $pins {
+    if {[dict exists $port_flops [get_full_name [get_cells -of_objects [sta_pin $pin]]]]} {
+      incr ports
+    }
+  }
+  if {$ports == 0} {
+    continue
+  }
+  # The branch's own delay is taken as 25 ps and 0.45 ps/um of repeated
+  # wire at the slow corner, as on the tile pins' tree.
+  set wanted [expr {[arrival $point] - $late - $pad_step}]
+  lassign [$point getAvgXY] found x y
+  set source ""
+  set best_distance 1e12
+  foreach inst $branch_sources {
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($units)}]
+    set output [$inst findITerm Y]
+    if {[arrival $output] + 25.0 + 0.45 * $distance <= $wanted && $distance < $best_distance} {
+      set source $output
+      set best_distance $distance
+    }
+  }
+  if {$source eq ""} {
+    puts [format "clock balance: no tree buffer leads %s by %.1f ps" [[$point getInst] getName] $late]
+    continue
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_port_branch_$late_count]
+  set branch_net [odb::dbNet_create $block clock_port_branch_net_$late_count]
+  $branch_net setSigType CLOCK
+  $point disconnect
+  [$driver findITerm A] connect [$source getNet]
+  [$driver findITerm Y] connect $branch_net
+  $point connect $branch_net
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  puts [format "clock balance: %s with %d port registers, %.1f ps late, driven from %s at %.1f ps" \
+    [[$point getInst] getName] $ports $late [[$source getInst] getName] [arrival $source]]
+  incr late_count
+}
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+for {set pass 0} {$pass < 16} {incr pass} {
+  set padded 0
+  dict for {point pins} $groups {
+    if {$target - [group_mean $pins] > 0.6 * $pad_step} {
+      pad_group $point $pins
+      incr padded
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock balance: pass $pass padded $padded groups, $pad_count buffers in all"
+  if {$padded == 0} {
     break
   }
-  pad_input $register_root
-  estimate_parasitics -placement
 }
-puts [format "clock balance: register target %.1f ps, tile pin target %.1f ps" $target [expr {$target - $tile_insertion}]]
+
+set means {}
+dict for {point pins} $groups {
+  lappend means [group_mean $pins]
+}
+set means [lsort -real $means]
+set target [lindex $means [expr {int(0.5 * [llength $means])}]]
+puts [format "clock balance: register median %.1f ps, tile pin target %.1f ps" $target [expr {$target - $tile_insertion}]]
 
 # SRAM clock pins
-# An SRAM is clocked with the registers, from the nearest point of the tree
-# that is early enough, through a driver and delay buffers.
+# An SRAM is clocked ahead of the registers by the lead that its input hold
+# needs (setup.tcl), from the nearest point of the tree that is early
+# enough, through a driver and delay buffers.
+set sram_target [expr {$target - $sram_clock_lead}]
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] && [clock_root [$inst findITerm A]] eq {clk 0}} {
@@ -333,14 +392,15 @@ foreach inst [$block getInsts] {
 set macro_count 0
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found x y
-  # the latest tree buffer within 60 um that leaves room for delay buffers
+  # The latest tree buffer within 60 um that is 100 ps early: its driver
+  # and their wire took up to 90 ps on run 28's placement.
   set best ""
   set best_arrival 0.0
   foreach inst $tree_buffers {
     set buffer_arrival [arrival [$inst findITerm Y]]
     lassign [$inst getLocation] buffer_x buffer_y
     set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($units)}]
-    if {$distance < 60.0 && $buffer_arrival < $target - 60.0 && $buffer_arrival > $best_arrival} {
+    if {$distance < 60.0 && $buffer_arrival < $sram_target - 100.0 && $buffer_arrival > $best_arrival} {
       set best $inst
       set best_arrival $buffer_arrival
     }
@@ -348,7 +408,7 @@ foreach pin $sram_pins {
   if {$best eq ""} {
     set best_distance 1e12
     foreach inst $tree_buffers {
-      if {[arrival [$inst findITerm Y]] > $target - 120.0} {
+      if {[arrival [$inst findITerm Y]] > $sram_target - 160.0} {
         continue
       }
       lassign [$inst getLocation] buffer_x buffer_y
@@ -374,7 +434,7 @@ estimate_parasitics -placement
 
 set macro_targets {}
 foreach pin $sram_pins {
-  lappend macro_targets $pin $target
+  lappend macro_targets $pin $sram_target
 }
 foreach pin $tile_pins {
   lappend macro_targets $pin [expr {$target - $tile_insertion}]
@@ -397,6 +457,12 @@ foreach {pin pin_target} $macro_targets {
 }
 puts "clock balance: $pad_count delay buffers in all"
 global_connect
+
+# scan chains in tree order
+estimate_parasitics -placement
+foreach {clock chains} $scan_chains {
+  restitch_scan_chains $clock $chains
+}
 
 detailed_placement
 check_placement -verbose

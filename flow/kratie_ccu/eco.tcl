@@ -15,9 +15,13 @@ estimate_parasitics -placement
 # timing repair after the tree
 repair_design {*}[repair_slew_args]
 repair_timing -setup -skip_last_gasp
-# Flat timing across the tile boundary read hold 13 ps worse than the top
-# alone, so the top keeps 20 ps of hold margin.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+# Hold is mended to the 8 ps uncertainty alone here: the routed ECO mends
+# what routing moves, on extracted wires. The tile's views carry the
+# derates that flat timing applies inside the tile, so the boundary needs
+# no margin of its own. A repair that needs more buffers than a fifth of
+# the cells points at the tree or the chains, and stops the run.
+allow_hold_cells
+repair_timing -hold -max_buffer_percent 20
 
 detailed_placement
 check_placement -verbose

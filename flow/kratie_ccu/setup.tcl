@@ -52,13 +52,21 @@ set repair_slew_margin 20
 set groute_hold_repair 0
 # The last routed ECO (flow/lib/route_fix.tcl), on the clean-up's extracted
 # wires, in ps: loads over 300 ps of slew at the slow corner (limit 320)
-# get a buffer midway along their wire, and hold endpoints under 12 ps at
+# get a buffer midway along their wire, and hold endpoints under 0 ps at
 # the fast corner a buffer in front of the pin, where setup has 60 ps to
-# spare. Sign-off read the top's hold up to 9 ps below the flow's. Tile
-# outputs with over 30 fF on their net (views' limit 32) get a buffer too,
-# since the capacitance check passed one of run 25's at 32.57 fF and the
-# fix's rerouting took it to 33.05 fF.
-set route_fix {slew 300 hold 12 setup_room 60 capacitance 30}
+# spare. The routed stages read the constraints again on extracted wires,
+# as sign-off does, so hold needs no margin over the uncertainty there.
+# Tile outputs with over 30 fF on their net (views' limit 32) get a buffer
+# too, since the capacitance check passed one of run 25's at 32.57 fF and
+# the fix's rerouting took it to 33.05 fF.
+set route_fix {slew 300 hold 0 setup_room 60 capacitance 30}
+# Clock tree. The SRAMs hold every input for 50 ps at each corner, and the
+# flop that drives one gives about 28 ps of clock-to-output at the fast
+# corner (SDFHx1, early derate), so with the 8 ps uncertainty an input at
+# the registers' own arrival is 30 ps short. The SRAMs are clocked 40 ps
+# ahead of the registers instead of carrying hold buffers; their 50 ps
+# setup and the 240 ps access that follows the early edge leave room.
+set sram_clock_lead 40
 # Routability-driven placement did not converge at the top: overflow stayed
 # near 0.54 for over 3,000 iterations, so the top is placed for timing only.
 set place_routability 0
