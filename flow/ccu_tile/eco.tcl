@@ -19,6 +19,7 @@ repair_timing -setup -skip_last_gasp
 # percentile, 6.7 at most) between these placement estimates and
 # sign-off's extracted wires, so we keep 4 ps of hold margin. The routed
 # ECO mends the rest on extracted wires.
+allow_hold_cells
 repair_timing -hold -hold_margin 4
 
 detailed_placement

@@ -31,6 +31,7 @@ repair_timing -setup -skip_last_gasp -repair_tns 50 -setup_margin 10
 # run 28's tile, endpoints under 15 ps here lost up to 4.1 ps (99th
 # percentile) by sign-off's extracted wires, hence the 4 ps margin.
 if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  allow_hold_cells
   repair_timing -hold -hold_margin 4
 }
 detailed_placement

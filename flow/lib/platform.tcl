@@ -53,6 +53,14 @@ proc seq_lib {corner} {
 
 # The platform's own bars, plus DFFHQx4, which has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Hold repair alone may use the kit's delay cells HB1xp67 to HB4xp67, which
+# the platform bars with every other xp67 cell. One gives two to four times
+# a BUFx2's delay, so a hold miss takes fewer cells: the top's clock-stage
+# repair on run 30's tree took 809 cells with them and 2,280 without.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc allow_hold_cells {} {
+  unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+}
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L

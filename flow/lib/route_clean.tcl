@@ -12,6 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $out/route_eco.spef
 }
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # Slew from extracted wires: a few clock-gate enables on the scan-enable
 # tree came out 5 ps over the slow corner's limit. With a 5% margin, 24 of
@@ -29,10 +31,11 @@ if {[file exists flow/$design/clock_eco.tcl]} {
 repair_design -slew_margin [dict get {ccu_tile 5 kratie_ccu 20} $design]
 set units [$block getDbUnitsPerMicron]
 
-# Hold again at the top, now on extracted wires for the ECO's buffers: the
-# ECO reached +15 ps on its estimates, and the routed top read +1.6 ps.
+# Hold again at the top, now on extracted wires for the ECO's buffers, to
+# the uncertainty alone as in the routed ECO.
 if {$design eq "kratie_ccu"} {
-  repair_timing -hold -hold_margin 15
+  allow_hold_cells
+  repair_timing -hold
 }
 
 # Hold endpoints that the ECO's repair left short, often the scan input
@@ -40,7 +43,7 @@ if {$design eq "kratie_ccu"} {
 # front of the pin. repair_timing reported them mended, yet the extracted
 # database still had the pin on its old net.
 set inserted 0
-set patch_slack [dict get {ccu_tile 2.0 kratie_ccu 8.0} $design]
+set patch_slack 0.0
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max $patch_slack] {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input"} {

@@ -15,14 +15,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $out/route.spef
 }
+# The port budgets' reference registers are named again on the extracted
+# wires, as sign-off names them (see route_fix.tcl).
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 foreach {corner check} {slow max fast min} {
   puts [format "routed, before repair: %s %s WNS %.1f ps" $corner $check \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]]]
 }
 
-# The top keeps more hold margin: flat timing across the tile boundary read
-# 13 ps worse than the top's own timing did.
-set route_hold_margin [dict get {ccu_tile 5 kratie_ccu 15} $design]
+# Run 28's tile read the same hold slack on all 11,385 endpoints under
+# 60 ps from this flow's extraction and from sign-off's, so the top mends
+# to the uncertainty alone. Its old 15 ps covered the tile boundary, whose
+# derates the views now carry, and on run 29 it sent 2,458 endpoints to
+# repair with 7,165 buffers. The tile keeps 5 ps: flat timing read hold
+# inside a tile a few ps worse than the tile alone on run 26.
+set route_hold_margin [dict get {ccu_tile 5 kratie_ccu 0} $design]
 
 # Only new and resized cells may move: a routed cell that moves can lose
 # its pin access (DRT-1231).
@@ -39,6 +47,7 @@ if {[file exists flow/$design/clock_eco.tcl]} {
   source flow/$design/clock_eco.tcl
 }
 repair_timing -setup -skip_last_gasp
+allow_hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 
 set changed {}
