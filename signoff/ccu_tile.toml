@@ -46,6 +46,16 @@ reason = "synthesis merges equal sign and extension bits of the screen-edge regi
 registers = ["u_project.numerator", "u_project.rt_less"]
 reason = "synthesis restructures the logic ahead of the second edge unit's numerators and of rt_less, so the check pairs them by name only"
 
+# Synthesis merges the top bit of each plane lane's sum with its sign
+# extension, and the check proves the next state of none of the four. On
+# the layouts of runs 28 and 29, whose chains run in tree order, it found
+# no partner at all for lane 0's bit, and 48 registers behind it differed
+# in its random runs, while equiv proved the same layouts equal to the
+# synthesized netlist. Paired by name, run 29's layout passes.
+[[retimed]]
+registers = ["u_plane_test.g_lane*.u_lane.sum_q"]
+reason = "synthesis merges the top bit of each plane lane's sum with its sign extension, so the check pairs it by name only"
+
 # Gate-level runs have no cell delays. Behind the built clock tree a flop's
 # clock arrives through several buffers, so in zero time it can see its
 # neighbour's new output. A clock-to-output delay on the flops, far below
