@@ -102,6 +102,36 @@ again before the commit named.
                                                                                          tile outputs; own checks
                                                                                          pass; 53.0%; --release
                                                                                          PASS
+27  ccu_tile   87ca99f   rebuild to     +17.6     0        +15.7 / +6.2  0        0     empty build folder; equal to
+                         GDS                                                             run 26; rtl PASS
+27  kratie_ccu 87ca99f   routed,        stopped                                          15,148 hold buffers at the
+                         killed in                                                       clock stage, as run 26; the
+                         the routed                                                      out-of-memory killer ended
+                         ECO                                                             its routed ECO
+28  ccu_tile   working   rebuild to     +1.6      0        +14.2 / +7.9  0        0     chains in tree order; 1,379
+                tree,    GDS                                                             hold buffers (2.3%); sign-off
+                before                                                                   timing only; rtl FAIL (48
+                84b8375                                                                  registers, see record)
+28  kratie_ccu working   routed ECO,    stopped                                          95th-percentile target (720
+                tree     stopped                                                         ps), 3,568 hold buffers at
+                                                                                         the clock stage; superseded
+29  ccu_tile   working   rebuild to     +59.4     0        +8.9 / +4.9   0        0     margins 4 ps; 1,038 hold
+                tree,    GDS                                                             buffers (1.8%); sign-off:
+                before                                                                   every check but rtl and
+                692115b                                                                  record, rtl PASS with the
+                                                                                         lane sums retimed; 12.5 mW
+29  kratie_ccu working   routed,        +76.5                  n/a / -31.8               flops 562.4 to 634.2 ps at
+                tree,    before the                                                      SS routed; 3,535 clock-stage
+                before   routed ECO                                                      hold buffers; stopped after
+                03bee59                                                                  the ECO took 7,165
+30  ccu_tile   working   rebuild to     +64.3     0        +16.0 / +4.9  0        0     delay cells for hold; 376
+                tree,    GDS                                                             hold buffers (0.6%); not
+                before                                                                   signed off
+                9f13d58
+30  kratie_ccu working   see record     +70.8                  n/a / -34.4               AXI port group on its own
+                tree,                                                                    driver, delay cells, no
+                before                                                                   routed margin; 809 + 1,431
+                9f13d58                                                                  hold buffers to the ECO
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -112,7 +142,8 @@ top's slew margin, the route fix and a clean rebuild (runs 17 to 20), tile
 pin limits and a full clean rebuild (runs 21 and 22), output buffers at
 the tile pins and the release build (run 23), the third reserve cut and
 the frozen outline (runs 24 and 25), the route fix's capacitance bound and
-the clean sign-off (run 26).
+the clean sign-off (run 26), hold buffers and the top's clock tree (runs 27
+to 30).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's

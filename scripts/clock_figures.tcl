@@ -289,9 +289,10 @@ if {$clock_total == 0} {
 }
 
 # Hold buffers by stage
-# repair_timing names its buffers holdN at every stage, so their stage is
-# taken from the log that make writes for it. The route clean-up and route
-# fix name their own.
+# repair_timing names its buffers holdN at every stage, so a buffer's stage
+# is the first of the stage databases that holds it. Its log's count can
+# fall short: with the delay cells, a routed ECO added ten buffers and
+# printed no count. The route clean-up and route fix name their own.
 proc log_text {stage} {
   set file build/$::level/$stage.log
   if {![file readable $file]} {
@@ -303,28 +304,52 @@ proc log_text {stage} {
   return $text
 }
 
-proc repaired {text} {
+proc repair_names {stage} {
+  set file build/$::level/$stage.odb
+  if {![file readable $file]} {
+    fail "no stage database $file"
+  }
+  set other [odb::dbDatabase_create]
+  if {[catch {odb::read_db $other $file} message] || [$other getChip] eq "NULL"} {
+    fail "cannot read the stage database $file"
+  }
+  set names {}
+  foreach inst [[[$other getChip] getBlock] getInsts] {
+    if {[regexp {(^|[./])hold\d+$} [$inst getName]]} {
+      dict set names [$inst getName] 1
+    }
+  }
+  odb::dbDatabase_destroy $other
+  return $names
+}
+
+set seen_repairs {}
+proc repaired {stage} {
+  global seen_repairs
   set count 0
-  foreach {match inserted} [regexp -all -inline {Inserted (\d+) hold buffers} $text] {
-    incr count $inserted
+  foreach name [dict keys [repair_names $stage]] {
+    if {![dict exists $seen_repairs $name]} {
+      dict set seen_repairs $name 1
+      incr count
+    }
   }
   return $count
 }
 
 # Only the stages up to FIGURES_STAGE have left buffers in the database.
 set stages {}
-dict set stages clock [repaired [log_text eco]]
+dict set stages clock [repaired eco]
 if {$stage ne "eco"} {
-  dict set stages {global route} [repaired [log_text global_route]]
+  dict set stages {global route} [repaired global_route]
 }
 set patches 0
 if {$stage eq "final"} {
-  dict set stages {routed ECO} [repaired [log_text route_eco]]
+  dict set stages {routed ECO} [repaired route_eco]
   set text [log_text route_clean]
   if {![regexp {route clean: (\d+) hold buffers put in front} $text -> patches]} {
     fail "build/$level/route_clean.log gives no count of hold patches"
   }
-  dict set stages {route clean-up} [repaired $text]
+  dict set stages {route clean-up} [repaired route_clean]
   dict set stages {clean-up patches} $patches
   if {[info exists route_fix]} {
     if {![regexp {route fix: \d+ slew buffers, (\d+) hold buffers} [log_text route_fix] -> fixes]} {
@@ -358,7 +383,7 @@ foreach name {clock {global route} {routed ECO} {route clean-up}} {
   }
 }
 if {$logged != [dict get $found repair]} {
-  fail "the logs up to $stage give $logged hold buffers of repair_timing, the database holds [dict get $found repair]"
+  fail "the stage databases up to $stage hold $logged hold buffers of repair_timing, the database read holds [dict get $found repair]"
 }
 if {$patches != [dict get $found patch]} {
   fail "the logs up to $stage give $patches hold patches of the route clean-up, the database holds [dict get $found patch]"

@@ -1,0 +1,219 @@
+Hold buffers and the top's clock tree (runs 27 to 30)
+======================================================
+
+Release 1.1 (run 26) carried 6,243 hold buffers in the tile, 9.8% of its
+cells, and 17,233 at the top, 40.1% of its cells, with the top's flops
+clocked from 638.2 to 843.2 ps at SS. This record sorts those buffers by
+the paths they mend, then follows three attempts at fewer of them and at
+a tighter top tree. Figures marked "estimate" are on placement or global
+route parasitics; the others are on extracted wires.
+
+Where the buffers went (run 27)
+-------------------------------
+
+Run 27 rebuilt commit 87ca99f in an empty build folder. Its tile and its
+top up to the routed database gave run 26's figures (tile: 6,123 buffers
+at the clock stage, 118 at global route and 2 in the routed ECO; top:
+15,148 at the clock stage). The top's routed ECO was then stopped by the
+machine's out-of-memory killer, so its routed-stage buffers (1,981, 101
+and 3 in run 26) are not sorted here. ``scripts/hold_classes.tcl`` sorts
+each endpoint by its worst hold path at FF and each buffer by the
+endpoints at the end of its chain of buffers.
+
+Endpoints before the clock stage's repair (placement estimates, FF,
+the flow's constraints):
+
+============================== ======== ============= ====== ======== ============= ====== ========
+class                          tile                                   top
+------------------------------ ------------------------------------- -------------------------------------
+\                              end-     under margin  under  worst    under margin  under  worst
+                               points   (10 ps)       0      (ps)     (20 ps)       0      (ps)
+============================== ======== ============= ====== ======== ============= ====== ========
+scan shift, one leaf           1,381    0             0      14.4     1,469         0      12.9
+scan shift, across leaves      6,512    4,147         686    -22.6    3,253         1,120  -124.9
+functional, within the level   7,781    0             0      11.3     526           129    -76.9
+into a tile                    n/a                                    822           50     -8.9
+out of a tile                  n/a                                    497           296    -72.8
+to an SRAM                     n/a                                    223           190    -82.3
+from an input port             317      313           311    -33.7    360           354    -71.6
+============================== ======== ============= ====== ======== ============= ====== ========
+
+Buffers by the class they mend:
+
+============================== ============================ ==================
+class                          tile (final, 6,243)          top (clock stage,
+                                                            15,148)
+============================== ============================ ==================
+scan shift, one leaf           0                            942
+scan shift, across leaves      5,002 (4,884, 118 at groute) 6,123
+functional, within the level   0                            594
+into a tile                    n/a                          421
+out of a tile                  n/a                          1,041
+to an SRAM                     n/a                          628
+from an input port             1,241                        2,756
+mixed                          0                            2,643
+============================== ============================ ==================
+
+The top's mixed buffers serve a scan link and a functional or tile path
+at once. Three causes stand out. The chains were stitched by position
+before the tree, so most links joined flops on different leaves. The
+margins multiplied the work: at the tile, 4,460 endpoints were under 10 ps
+but only 997 under 0, and at the top 7,150 were under 20 ps against
+2,139 under 0. And the top's padded tree spread its groups so far that
+scan links across leaves saw up to 90 ps of skew, and SRAM and tile paths
+were up to 82 ps short.
+
+Scan chains in tree order (run 28)
+----------------------------------
+
+``restitch_scan_chains`` (``flow/lib/scan.tcl``) stitches each domain's
+chains again once the tree exists: the flops of one leaf net in a row,
+and the branches of each net taken nearest first from where the chain
+stands. Scan ports, chain count and balanced lengths stay. In run 28's
+tile, 6,919 of the 7,893 links join flops on one leaf net (1,381 before),
+the cross-leaf links see -20 to +20 ps of skew, and 7,406 links are under
+10 um long. A first version that took the branches latest first left 700
+links over 50 um and cost 397 slew buffers; the nearest-first walk left
+3 over 50 um and cost 2.
+
+At the old 10 ps margin, the tile's clock-stage repair mended 445
+endpoints with 1,372 buffers (4,460 and 6,123 before), and run 28's tile
+ended with 1,379 hold buffers, 2.3% of 59,007 cells, 147 of them on scan
+links. What is left is mostly the tile's inputs: with the port budget's
+minimum input delay of 0 from the mean arrival, 309 input ports need
+hold delay inside the tile.
+
+Margins from measurements (runs 28 and 29)
+------------------------------------------
+
+On run 28's tile we timed the same endpoints at the fast corner on each
+stage's own parasitics and on sign-off's extracted ones
+(``signoff run --only timing``). The flow's final extraction and
+sign-off's gave equal slack on all 11,385 endpoints under 60 ps. What
+the endpoints mended at a stage lost by sign-off:
+
+=========================== =========== ====== ====== ====== =====
+stage, estimate             endpoints   50%    95%    99%    most
+=========================== =========== ====== ====== ====== =====
+clock stage, placement      351         0.2    2.3    4.2    6.7
+global route                317         0.3    2.6    4.1    6.7
+=========================== =========== ====== ====== ====== =====
+
+Both stages now keep 4 ps (the tile, run 29), and the routed ECO mends
+the rest on extracted wires. Global route's setup repair keeps 10 ps,
+since run 28's tile met setup there with 0 ps to spare and routed 1.6 ps
+short. The top's clock stage keeps no margin over the 8 ps uncertainty.
+
+The top's old 20 ps stood for a 13 ps difference that flat timing saw at
+the tile boundary. Its cause is in the views: ``write_timing_model``
+leaves out the timing derates. Timed from the tile itself, the worst
+path from each input matched the view's setup and hold constraints to
+0.05 ps without derates (every pin but ``scan_en``, whose setup carries
+its multicycle), and the derates moved the hold constraints by 5.1 to
+10.8 ps at FF. ``flow/lib/abstract.tcl`` now adds that difference to
+every input constraint of each corner's view.
+
+Run 29's tile (margins of 4 ps, the new views): 1,021 buffers at the
+clock stage, 4 at global route and 13 in the routed ECO, 1,038 in all,
+1.8% of 58,667 cells. Setup at SS is +59.4 ps in the flow's final
+report.
+
+The top's tree
+--------------
+
+Run 26's script padded every gate and leaf group up to the latest one.
+On run 28's placement the groups came out of the tree builder between
+505 and 729 ps at SS (95th percentile 695 ps) and padding them to the
+latest took 1,557 delay buffers. Two causes were found and fixed.
+
+- The builder's insertion-delay model for the clock gates put the gated
+  groups 150 ps behind the leaves. ``clock_tree_synthesis
+  -no_insertion_delay`` gave 459 to 676 ps (95th percentile 626 ps) on
+  the same placement. In the tile it widened the spread from 35 to 112 ps,
+  so the tile keeps the model.
+- A group without a gate was padded in front of its leaf buffer, which
+  also drove other groups' buffers and gates, so those were delayed
+  twice: 211 flops of run 26 sat behind 11 to 13 pads. Pads now go in
+  front of the group's own flops.
+
+The target is now the later of the groups' 95th percentile and the tile
+pins' arrival plus the tile's insertion. Run 28 kept the builder's
+insertion model and so had a 95th percentile of 720 ps. Branch buffers
+for the groups above the target, hung on nearby tree buffers, slowed
+those buffers' other sinks by up to 100 ps and were dropped; hanging the
+late gates on nets up their own paths loaded the builder's delay buffers
+(eight gates on one gave 140 ps) and was dropped too.
+
+The SRAMs are clocked 40 ps ahead of the registers, since each needs 50
+ps of hold at every corner and a flop gives about 28 ps of clock to
+output at FF. In run 29 no SRAM input needed a hold buffer (628 in run
+27).
+
+================================ ============ ============ ============ ============
+top, SS                          run 27       run 28       run 29       run 30
+                                 (clock stage (clock stage (clock stage (clock stage
+                                 estimate)    estimate)    estimate)    estimate)
+================================ ============ ============ ============ ============
+register target                  742.3        720.0        670.3        670.3
+flop insertion                   not measured 709 to 942   659 to 734   659 to 731
+mean                             not measured 737.7        681.4        678.7
+balance pads                     1,557        1,198        894          889
+port registers from their mean   not measured not measured -22 to +53   -19 to +35
+hold buffers, clock stage        15,148       3,568        3,535        809
+================================ ============ ============ ============ ============
+
+Run 29 left the AXI read data registers (256 port registers behind one
+clock gate at the west end of the spine) 53 ps late at SS and 44 ps at
+FF, and they alone took about 2,600 hold buffers: the AXI inputs' budget
+counts from the mean register, early, while these registers capture
+late. Run 30 gives a late group of port registers a driver of its own,
+fed from the nearest tree buffer early enough for the wire between them.
+The AXI group then sat within 35 ps of the mean at SS and 37 ps at FF.
+
+Run 30 also lets hold repair use the kit's delay cells HB1xp67 to
+HB4xp67, which the platform bars with every other xp67 cell. On run 30's
+tree the top's clock-stage repair took 809 cells with them and 2,280
+without.
+
+Routed figures
+--------------
+
+Run 29's top, routed and extracted, before its routed ECO, clocked its
+flops from 562.4 to 634.2 ps at SS (mean 602.3 ps; 361.0 to 423.3 ps at
+FF), with every port register within 38 ps of the mean at SS and 32 ps at
+FF. Its routed ECO still kept the old 15 ps margin and sent 2,458
+endpoints to repair with 7,165 buffers, so the run was stopped there.
+The routed ECO and clean-up now read the constraints again once the
+extracted wires are loaded, so that the port budgets name the reference
+register that sign-off names, as the route fix already did, and they
+mend hold to the uncertainty alone. Run 30's routed ECO mended 1,403
+endpoints with 1,431 buffers, which with its clock stage makes 2,240.
+
+Run 30's tile, with the delay cells, ended with 376 hold buffers (0.6% of
+58,004 cells: 358 at the clock stage, 8 at global route, 10 in the routed
+ECO), setup +64.3 ps and hold +16.0 / +4.9 ps in the flow's final report.
+Its routed ECO printed no count for its ten buffers, so
+``make clock-figures`` now takes each buffer's stage from the stage
+databases instead of the logs.
+
+Run 29's tile passed every sign-off check but ``rtl`` and ``record`` (its
+figures moved: cell area 8,734.8 against 9,113.6 um2, setup +59.4 against
++17.6 ps, power 12.527 mW against 12.6). ``rtl`` failed on 48 registers
+behind lane 0's top sum bit, for which it found no partner, on run 28's
+layout too, while ``equiv`` proved run 29's layout equal to the
+synthesized netlist and run 27's layout passed ``rtl``. The chains in tree
+order are the change that the two failing layouts share. With the four
+lanes' top sum bits in ``[[retimed]]``, run 29's layout passes ``rtl`` (6
+of 6).
+
+Not done
+--------
+
+Runs 28 to 30 reused earlier stages' databases by hand where their inputs
+had not changed in effect, and none was signed off as a whole. Run 30's
+top had not finished routing when this was written. The routed stages'
+zero margin rests on the tile's measurement, which the top's own
+sign-off has yet to confirm. The top's routed-stage hold buffers of run
+26 were not sorted by class. The release run and the targets' final
+figures are left for one clean ``make signoff`` on the commit that carries
+these changes.

@@ -17,26 +17,31 @@ the east, and the launcher and front-end buses in the centre channels.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It is the build of run 26, one
+Release 1.1 is commit 87ca99f. It is the build of run 26, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 2d8c05f with an empty build folder. That run rebuilt both levels to GDS,
 gave **SIGNOFF PASS** on the tile (27 checks) and on the top (29
 checks) at the first attempt, and every own check passed, flat timing
 included. `make handoff` on the same build wrote every view that the
-integration notes list. Commits after 2d8c05f change only documents, run
-records, pictures and `signoff/pending`. `signoff run --release` on the
-same build gave SIGNOFF PASS on the tile (28 checks) and on the top (30
-checks).
+integration notes list. Commits after 2d8c05f up to 87ca99f change only
+documents, run records, pictures and `signoff/pending`, so a clean
+`make signoff` at either commit rebuilds release 1.1. `signoff run
+--release` on the same build gave SIGNOFF PASS on the tile (28 checks) and
+on the top (30 checks). The repository holds no tags: releases are named
+by commit.
 
-Release 1.0 (tag `v1.0`) was run 23's build. Its two levels passed only
-after a mend of the tile's sign-off configuration and a second route fix
-of the top, so it was not one uninterrupted `make signoff`, and its outline
-was one placement site narrower than the frozen one. Since then the
-floorplans set each core to the frozen outline, the reserve cut gained a
-third step that is built below 32 entries (`runs/reserve-cut.rst`), and
-the route fix buffers every tile output with over 30 fF on its net
-(`runs/clean-signoff.rst`). At 32 entries the scheduler is still run 23's
-logic, proved equal by a Yosys equivalence check.
+Release 1.0 was commit b5ea9ae, run 23's build. Run 23 started from a
+clean checkout of b6e1522, and its two levels passed only after a mend of
+the tile's sign-off configuration (aec52a7) and a second route fix of the
+top (3065c09), so it was not one uninterrupted `make signoff`. A clean
+`make signoff` at 3065c09 is the nearest rebuild of it, and it was not run
+as such. Its outline was one placement site narrower than the frozen one.
+Since then the floorplans set each core to the frozen outline, the reserve
+cut gained a third step that is built below 32 entries
+(`runs/reserve-cut.rst`), and the route fix buffers every tile output with
+over 30 fF on its net (`runs/clean-signoff.rst`). At 32 entries the
+scheduler is still run 23's logic, proved equal by a Yosys equivalence
+check.
 
 Open: streams of full trees lose up to 5 slots in 4,360 at 32 entries
 (`tile_entries` in `signoff/pending`), design review T1 and U2, and the
@@ -122,6 +127,24 @@ to the latest one, and most of its spread from the 211 flops behind 11 to
 95th percentile is 729.0 ps. Reworking the tree and the hold repair is left
 for a later release.
 
+### After release 1.1
+
+The flow since commit 87ca99f reworks the tree, the chains and the hold
+repair; `runs/hold-buffers.rst` sorts run 26's hold buffers by the paths
+they mend and follows each change. The chains are stitched again in the
+tree's order after the tree, the views carry the timing derates on their
+input constraints, every hold margin over the 8 ps uncertainty rests on a
+measurement, hold repair may use the kit's delay cells, and the top's tree
+is padded to the 95th percentile of its groups instead of the latest one,
+with its SRAMs clocked 40 ps early. On the tile of run 29, 1,038 hold
+buffers remain (1.8% of 58,667 cells), and every sign-off check but the
+recorded figures passed once the plane lanes' top sum bits joined
+`[[retimed]]`. The top of run 29, routed and extracted before its routed
+ECO, clocks its flops from 562.4 to 634.2 ps at SS (mean 602.3 ps), and
+run 30's top took 809 hold buffers at the clock stage and 1,431 in its
+routed ECO. None of this has had one clean `make signoff`, so release 1.1
+stays the signed-off build until release 1.2.
+
 ## Open items
 
 Every item is also in `signoff/pending` where it has a sign-off key.
@@ -187,6 +210,12 @@ Every item is also in `signoff/pending` where it has a sign-off key.
 - The tile's rtl check rests 51 of 23,425 compare points on its random runs
   (run 26), since synthesis restructured the second edge unit's numerators
   (`[[retimed]]` in `signoff/ccu_tile.toml`).
+- The flow after commit 87ca99f has not been through one clean `make
+  signoff`, and its figures (runs 28 to 30, `runs/hold-buffers.rst`) are
+  from runs that reused earlier stages' databases. Its top was not signed
+  off. Every hold margin of the routed stages is now zero over the
+  uncertainty on the tile's measurement, which the top's sign-off has yet to
+  confirm.
 - The SRAM models are typical only, so every figure that rests on them
   (SRAM paths, macro power, IR drop) is an estimate; the IR analysis feeds
   each supply over all its M9 straps, not from point bumps.
@@ -213,7 +242,9 @@ the four-state reset check in Icarus, flat timing across both levels, the
 summed IR drop, the register-file report, and the threshold mix with
 utilization and channels. `make handoff` writes the hand-off views of
 both levels (GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC
-of each mode) to `build/handoff`. Other targets:
+of each mode, and each level's scan chains as a DEF `SCANCHAINS` section
+and a table, traced from the routed database) to `build/handoff`. Other
+targets:
 `make place-tile`, `make place-top`, `make early`, `make check-floorplan`,
 `make images`, `make regfile-picture` (the register file and the plane
 lanes on the tile's global route congestion), `make model-check` (the
@@ -223,7 +254,8 @@ rules with two instances, about two minutes, not in CI), `make tile-entries`
 (the tile bench's four full trees, and a stream of twelve with roots 0, 600
 and 790 slots apart, at 24, 32 and 40 context entries) and
 `make clock-figures` (clock insertion, clock buffers and hold buffers of both
-routed levels).
+routed levels; `FIGURES_STAGE=eco` or `global_route` judges them before
+detailed routing, on estimated wires).
 
 ## Layout of the repository
 
