@@ -180,3 +180,9 @@ and an empty HOME (``bash .ci/run``, ``CI=true``), at a lower priority
 minutes). The tile's mutation check took 276 s and the top's 1,070 s; the
 tile's survivors are the four of run 23's CI (0, 9, 21 and 105), as the
 32-entry scheduler is unchanged.
+
+CI was run at commit 359e1cc in a fresh clone with an empty build folder
+and an empty HOME (``bash .ci/run``, ``CI=true``), held to six cores with
+``taskset -c 9-14`` beside run 30's top flow: every step passed and none
+failed in its log, in about 33 minutes (the top's mutation check 1,899 s,
+the tile's 1,068 s). Its exit status was not captured.
