@@ -189,6 +189,15 @@ register that sign-off names, as the route fix already did, and they
 mend hold to the uncertainty alone. Run 30's routed ECO mended 1,403
 endpoints with 1,431 buffers, which with its clock stage makes 2,240.
 
+After run 30's routed ECO, on its extracted wires, the flops sit from
+558.4 to 673.2 ps at SS (mean 595.8 ps; 357.3 to 455.3 ps at FF), and the
+port registers from -35.9 to +77.4 ps of the mean at SS. Of the 132 flops
+after 640 ps, 128 are the node crossbar's response registers, and three
+AXI address registers sit behind a buffer that the routed clock ECO put
+on a leaf net with slow edges: its wire to them added 119 ps. The slow-edge
+mend of the routed clock ECO therefore needs rework before the release
+run, and the node crossbar's late group was not traced.
+
 Run 30's tile, with the delay cells, ended with 376 hold buffers (0.6% of
 58,004 cells: 358 at the clock stage, 8 at global route, 10 in the routed
 ECO), setup +64.3 ps and hold +16.0 / +4.9 ps in the flow's final report.
@@ -211,7 +220,7 @@ Not done
 
 Runs 28 to 30 reused earlier stages' databases by hand where their inputs
 had not changed in effect, and none was signed off as a whole. Run 30's
-top had not finished routing when this was written. The routed stages'
+top was still in its route clean-up when this was written. The routed stages'
 zero margin rests on the tile's measurement, which the top's own
 sign-off has yet to confirm. The top's routed-stage hold buffers of run
 26 were not sorted by class. The release run and the targets' final

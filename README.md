@@ -142,7 +142,9 @@ recorded figures passed once the plane lanes' top sum bits joined
 `[[retimed]]`. The top of run 29, routed and extracted before its routed
 ECO, clocks its flops from 562.4 to 634.2 ps at SS (mean 602.3 ps), and
 run 30's top took 809 hold buffers at the clock stage and 1,431 in its
-routed ECO. None of this has had one clean `make signoff`, so release 1.1
+routed ECO. After that ECO its flops spread from 558.4 to 673.2 ps and its
+port registers reach 77.4 ps after the mean, mostly through one slow-edge
+buffer of the routed clock ECO, which is the next thing to rework. None of this has had one clean `make signoff`, so release 1.1
 stays the signed-off build until release 1.2.
 
 ## Open items
