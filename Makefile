@@ -159,11 +159,22 @@ route-clean-top: eco-route-top
 	  LEVEL=kratie_ccu STAGE=route_eco $(OPENROAD) flow/lib/extract.tcl > $(TOP)/extract_route_eco.log 2>&1 && \
 	  LEVEL=kratie_ccu THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/lib/route_clean.tcl > $(TOP)/route_clean.log 2>&1)
 
-# the last misses of slew and hold on the clean-up's extracted wires
+# the last misses of slew and hold on the clean-up's extracted wires, in
+# up to three rounds: a round that adds no cell ends them, and each round
+# after the first reads the wires of the one before it
 route-fix-top: route-clean-top
 	$(call stage,$(TOP)/route_fix.stamp,$(TOP)/route_clean.stamp $(OPEN) flow/lib/report.tcl flow/lib/extract.tcl flow/lib/route_fix.tcl $(TOP_SDC),\
 	  LEVEL=kratie_ccu STAGE=route_clean $(OPENROAD) flow/lib/extract.tcl > $(TOP)/extract_route_clean.log 2>&1 && \
-	  LEVEL=kratie_ccu THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/lib/route_fix.tcl > $(TOP)/route_fix.log 2>&1)
+	  rm -f $(TOP)/route_fix.log $(TOP)/route_fix.odb $(TOP)/route_fix_*.odb $(TOP)/route_fix_*.count && \
+	  from=route_clean && \
+	  for round in 1 2 3; do \
+	    LEVEL=kratie_ccu FIX_FROM=$$from FIX_TO=route_fix_$$round THREADS=$(ROUTE_THREADS) \
+	      $(OPENROAD) flow/lib/route_fix.tcl >> $(TOP)/route_fix.log 2>&1 || exit 1; \
+	    from=route_fix_$$round; \
+	    [ "$$(cat $(TOP)/route_fix_$$round.count)" != 0 ] || break; \
+	    [ $$round = 3 ] || LEVEL=kratie_ccu STAGE=route_fix_$$round $(OPENROAD) flow/lib/extract.tcl \
+	      > $(TOP)/extract_route_fix_$$round.log 2>&1 || exit 1; \
+	  done && cp $(TOP)/$$from.odb $(TOP)/route_fix.odb)
 
 finish-top: route-fix-top finish-tile
 	$(call stage,$(TOP)/finish.stamp,$(TOP)/route_fix.stamp $(TILE)/finish.stamp $(OPEN) flow/lib/report.tcl flow/lib/finish.tcl flow/lib/gds.py $(TOP_SDC),\

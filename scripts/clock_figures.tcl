@@ -352,8 +352,14 @@ if {$stage eq "final"} {
   dict set stages {route clean-up} [repaired route_clean]
   dict set stages {clean-up patches} $patches
   if {[info exists route_fix]} {
-    if {![regexp {route fix: \d+ slew buffers, (\d+) hold buffers} [log_text route_fix] -> fixes]} {
+    # one line for each round of the fix
+    set rounds [regexp -all -inline {route fix: (?:[^\n]*, )?\d+ slew buffers, (\d+) hold buffers} [log_text route_fix]]
+    if {[llength $rounds] == 0} {
       fail "build/$level/route_fix.log gives no count of hold buffers"
+    }
+    set fixes 0
+    foreach {line count} $rounds {
+      incr fixes $count
     }
     dict set stages {route fix} $fixes
   }
@@ -368,7 +374,7 @@ foreach inst [$block getInsts] {
     dict incr found repair
   } elseif {[string match hold_patch_* $name]} {
     dict incr found patch
-  } elseif {[string match route_fix_hold_* $name]} {
+  } elseif {[string match route_fix*_hold_* $name]} {
     dict incr found fix
   } else {
     continue

@@ -327,7 +327,7 @@ foreach inst [$block getInsts] {
     dict set hold_names $name repair
   } elseif {[string match hold_patch_* $name]} {
     dict set hold_names $name {clean-up patch}
-  } elseif {[string match route_fix_hold_* $name]} {
+  } elseif {[string match route_fix*_hold_* $name]} {
     dict set hold_names $name {route fix}
   }
 }

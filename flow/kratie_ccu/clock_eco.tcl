@@ -4,7 +4,7 @@
 # sets eco_nets, the nets whose wires must be routed again.
 #
 # The gate and leaf groups were balanced on placement estimates. Once
-# routed, a few port registers sit more than 25 ps from their mean, the
+# routed, a few port registers sit more than 25 ps from the mean of all flops, the
 # earliest flops can sit more than 80 ps before the latest, and a few tree
 # nets that drive registers directly have slow edges. Each is mended here on the routed
 # tree, from the timing read before the first change.
@@ -160,14 +160,19 @@ if {$clock_eco_stage eq "route"} {
       }
     }
   }
-  set port_mean 0.0
-  dict for {name pin} $port_pins {
-    set port_mean [expr {$port_mean + [slow_arrival $pin]}]
-  }
-  set port_mean [expr {$port_mean / [dict size $port_pins]}]
-  puts [format "clock eco: %d port registers of clk, mean arrival %.1f ps at the slow corner" [dict size $port_pins] $port_mean]
+  # The port budgets count from the register nearest the mean arrival of
+  # all the clock's registers (the SDC's at_mean_arrival), and sign-off's
+  # clocks check measures each port register from that mean, so the port
+  # registers are balanced on it and not on their own mean. Run 32 took
+  # their own mean, 16 ps before that of all flops, so the 77 registers
+  # behind the Hi-Z crossbar's write gate came out 19 ps before the port
+  # registers' mean here and 31.0 to 33.4 ps before the mean by sign-off's
+  # check.
+  set port_mean $flop_mean
   set port_arrivals [lsort -real [lmap pin [dict values $port_pins] {slow_arrival $pin}]]
-  puts [format "clock eco: port registers from %+.1f to %+.1f ps of the mean" \
+  puts [format "clock eco: %d port registers of clk, mean arrival %.1f ps at the slow corner, mean of all flops %.1f ps" \
+    [dict size $port_pins] [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}] $port_mean]
+  puts [format "clock eco: port registers from %+.1f to %+.1f ps of the mean of all flops" \
     [expr {[lindex $port_arrivals 0] - $port_mean}] [expr {[lindex $port_arrivals end] - $port_mean}]]
 
   # Buffers up a clock pin's path, with their output arrival, up to the first
@@ -237,7 +242,8 @@ if {$clock_eco_stage eq "route"} {
   }
 
   # A port register more than 27 ps early gets a delay buffer beside it on
-  # its own net, about 25 ps.
+  # its own net, about 25 ps: the 3 ps under the specification's 30 ps are
+  # for the clean-up's rerouting.
   dict for {net_name pins} $early {
     puts [format "clock eco: %d port registers of %s at %.1f ps, %.1f ps before the mean, behind a delay buffer" \
       [llength $pins] $net_name [tcl::mathfunc::min {*}[lmap pin $pins {slow_arrival $pin}]] \

@@ -32,4 +32,10 @@ write_spef $out/final.spef
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $out/final.spef
 }
+# The port budgets name their reference registers when the SDC is read, so
+# it is read again on the extracted wires, as sign-off reads it. Read on
+# estimates only, run 32's top reported its port paths' hold at -20.8 and
+# -18.3 ps where sign-off measured them met.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_stage final

@@ -16,13 +16,23 @@ source flow/lib/report.tcl
 # - a hold endpoint under the level's hold bound at the fast corner gets a
 #   buffer in front of its pin, if its setup slack can take one.
 # The bounds are the level's route_fix setting (setup.tcl), in ps and fF.
+#
+# The fix runs in rounds (make repeats it, up to three): each round reads
+# the stage before it (FIX_FROM, with its extracted wires) and writes
+# FIX_TO, with the number of cells that it added in FIX_TO.count. The
+# router moves the neighbours of the new cells' nets too, so a round can
+# make new misses: run 32's single round took a tile output that it had
+# not touched from 27.6 to 32.5 fF (limit 32) and a hold endpoint from
+# +0.5 to -0.5 ps at the fast corner. The next round sees them.
+set fix_from $::env(FIX_FROM)
+set fix_to $::env(FIX_TO)
 set ::clock_tree_built 1
-load_stage route_clean
+load_stage $fix_from
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out/route_clean.spef
+  read_spef -corner $corner $out/$fix_from.spef
 }
 # The port budgets name their reference registers when the SDC is read, so
 # it is read again on the extracted wires, as sign-off reads it. Read on
@@ -160,7 +170,7 @@ dict for {net_name pins} $slow_loads {
     [expr {$buffer_x / $units}] [expr {$buffer_y / $units}]]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $moved \
     -location [list [expr {$buffer_x / $units}] [expr {$buffer_y / $units}]] \
-    -buffer_name route_fix_slew_$slew_buffers -net_name route_fix_slew_net_$slew_buffers
+    -buffer_name ${fix_to}_slew_$slew_buffers -net_name ${fix_to}_slew_net_$slew_buffers
   incr slew_buffers
 }
 
@@ -177,10 +187,10 @@ foreach end $hold_ends {
   lassign [pin_xy $pin] x y
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name route_fix_hold_$hold_buffers -net_name route_fix_hold_net_$hold_buffers
+    -buffer_name ${fix_to}_hold_$hold_buffers -net_name ${fix_to}_hold_net_$hold_buffers
   incr hold_buffers
 }
-puts "route fix: $slew_buffers slew buffers, $hold_buffers hold buffers"
+puts "route fix: $fix_to from $fix_from, $slew_buffers slew buffers, $hold_buffers hold buffers"
 
 # Only new cells move, and their nets are routed afresh.
 set changed {}
@@ -264,4 +274,7 @@ for {set round 0} {$round < 3 && [file exists $out/route_fix_drc.rpt]} {incr rou
   puts "route fix: round $round routes [llength $nets] nets of the remaining markers afresh"
   detailed_route -output_drc $out/route_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
-write_db $out/route_fix.odb
+write_db $out/$fix_to.odb
+set channel [open $out/$fix_to.count w]
+puts $channel [llength $changed]
+close $channel
