@@ -716,13 +716,15 @@ again once routed and extracted, and mended there by an ECO of the clock
 nets that runs before the routed hold repair, at the slow corner with the
 OCV derate:
 
-- A port register more than 25 ps after the port registers' mean gets a
-  branch buffer of its own, fed from the buffer up its own path (never
-  across a clock gate) whose branch lands nearest the mean, counting 20 ps
-  for the buffer and 0.6 ps/um for the wire to the register, and placed
-  beside that buffer. One more than 27 ps before the mean gets a delay
-  buffer beside it. The port registers include the first stages of the
-  ``rst_n`` and ``presetn`` synchronizers, since sign-off measures them too.
+- The port registers are balanced on the mean arrival of all the clock's
+  flops, since the port budgets count from the register nearest that mean.
+  A port register more than 25 ps after it gets a branch buffer of its own,
+  fed from the buffer up its own path (never across a clock gate) whose
+  branch lands nearest the mean, counting 20 ps for the buffer and 0.6 ps/um
+  for the wire to the register, and placed beside that buffer. One more
+  than 27 ps before the mean gets a delay buffer beside it. The port
+  registers include the first stages of the ``rst_n`` and ``presetn``
+  synchronizers, since sign-off measures them too.
 - Flops more than 78 ps before the latest flop get a delay buffer on their
   own leaf net, so that the flops' spread stays within 80 ps where only the
   early side can move; the latest flops sit behind a gate's own tree, far

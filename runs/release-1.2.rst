@@ -107,3 +107,38 @@ flow's derated arrivals, had put every port register within 19.3 ps.
 The top's power was 170.1 mW (run 26: 174.9 mW). ``make own-checks`` had
 started (the tile's scan shift passed again) and ``make handoff`` and the
 top's ``signoff run --release`` were not run when this was written.
+
+Traced after the build (run 33)
+-------------------------------
+
+The tile output over its load. ``g_tile[0].u_tile/srv_data[12]`` drives
+net ``srv_data[12]``, which carried 27.64 fF on the clean-up's extraction
+that the route fix read and 32.48 fF on the final extraction and on
+sign-off's. The route fix had not touched it: it had put slew buffers on
+five of tile 0's other ``srv_data`` outputs, 164 to 180 um east and 405
+to 408 um north, and the router moved this net's wires while it routed
+theirs. The hold miss is the same kind of move, the endpoint judged at
++0.53 ps before the fix's routing and -0.47 ps after it.
+
+The route fix now runs in rounds (commit e929ce0): each round reads the
+extracted wires of the one before, and a round that adds no cell ends
+them, at most three. Run 33 ran it on a copy of run 32's clean-up
+database, at eight threads: the first round (hold bound 2 ps) added 20
+slew and 48 hold buffers and routed them in 19 minutes; the second, on the
+first one's extraction, found no load over the slew or capacitance bound
+and no hold endpoint under 2 ps (worst hold 2.10 ps at FF, worst setup
+77.93 ps at SS, flow timing), so the rounds ended. ``srv_data[12]`` stayed
+at 27.64 fF. Sign-off was not run on this database.
+
+The port registers. Sign-off's ``clocks`` check measures each port
+register from the mean arrival of all 5,306 flops of ``clk`` (its
+reference register, ``u_node_xbar.response_data_reg[58]``, at 576.4 ps
+at SS), which is also the register that the port budgets count from. The
+routed clock ECO had balanced the port registers on their own mean, 14.7
+ps earlier by sign-off's figures, so the 77 registers behind the Hi-Z
+crossbar's write gate (64 ``bank_write_data``, 10 ``write_addr``,
+``dpu_ready`` and ``write_waiting``) sat 28.8 to 33.4 ps before the
+reference, and 75 of the 594 port registers more than 30 ps before it.
+Next come the AXI read address and response registers (21.9 to 25.0 ps)
+and the launcher data (up to 23.3 ps). Commit e929ce0 balances the port
+registers on the mean of all flops.

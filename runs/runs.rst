@@ -147,6 +147,10 @@ again before the commit named.
                                                                                          FF -0.47 ps, one path),
                                                                                          electrical (32.48 fF);
                                                                                          170.1 mW
+33  kratie_ccu e929ce0   run 32's       +77.9                  n/a / +2.1    0        0     route fix in rounds: round 1
+                         clean-up                                                        20 slew and 48 hold buffers,
+                         database,                                                       round 2 nothing to mend; not
+                         route fix                                                       signed off
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -158,7 +162,8 @@ pin limits and a full clean rebuild (runs 21 and 22), output buffers at
 the tile pins and the release build (run 23), the third reserve cut and
 the frozen outline (runs 24 and 25), the route fix's capacitance bound and
 the clean sign-off (run 26), hold buffers and the top's clock tree (runs 27
-to 32), the build of release 1.2 (run 32).
+to 32), the build of release 1.2 (run 32) and its route fix in rounds
+(run 33).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's
