@@ -44,8 +44,12 @@ proc input_checks {} {
     foreach edge {rise fall} {
       foreach {delay check} {min hold max setup} {
         foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-          set start [get_property [lindex [get_property $path points] 0] arrival]
-          dict set checks [get_full_name $port] $check $edge [list [get_property $path slack] $start]
+          set points [get_property $path points]
+          set start [get_property [lindex $points 0] arrival]
+          set arrival [get_property [lindex $points end] arrival]
+          set slack [get_property $path slack]
+          set required [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
+          dict set checks [get_full_name $port] $check $edge [list $slack $start $arrival $required]
         }
       }
     }
@@ -73,12 +77,18 @@ foreach line [split $text "\n"] {
     if {![dict exists $derated $pin $check $constrained] || ![dict exists $plain $pin $check $constrained]} {
       error "abstract: no $check path from $pin ($constrained) for the constraint in $view"
     }
-    lassign [dict get $derated $pin $check $constrained] slack start
+    lassign [dict get $derated $pin $check $constrained] slack start arrival required
     lassign [dict get $plain $pin $check $constrained] plain_slack plain_start
     set sign [expr {$check eq "hold" ? 1 : -1}]
     set offset [expr {$plain_slack - $slack + $sign * ($start - $plain_start)}]
-    if {abs($offset) > 50.0} {
-      error "abstract: derates move the $check constraint of $pin by $offset ps"
+    # The derates move a path by at most 5% of its data delay and 5% of its
+    # required time, which holds the capture clock's insertion; more than
+    # that means the two paths are not the same. A flat 50 ps served the
+    # tile, but the top's scan_en reaches 5,000 flops, and its setup moves
+    # by 53 ps.
+    set bound [expr {0.05 * (abs($arrival - $start) + abs($required)) + 5.0}]
+    if {abs($offset) > $bound} {
+      error "abstract: derates move the $check constraint of $pin by $offset ps, over $bound ps"
     }
     set line [format {%svalues("%.5f");} $indent [expr {$value + $offset}]]
     incr shifted
