@@ -106,22 +106,24 @@ and latest arrival of that clock at any clock sink behind the pin, written by
 OpenSTA's ``write_timing_model`` on the routed and extracted top. The tool
 sets the constraints' 5% OCV derate aside while it writes a view, so the arcs
 have none. We quote their rise values, since every flop is clocked on the
-rising edge. Beside them stands the mean arrival at the port registers as
-sign-off measures it, which is where the port budgets count from.
+rising edge. Beside them stands the mean arrival that sign-off's clocks
+check measures the port registers from, which is where the port budgets
+count from.
 
 ========= ====================== ================ ====================== ================
-corner    ``clk`` tree path,     ``clk`` port     ``pclk`` tree path,    ``pclk`` port
-          min to max (ps)        registers, mean  min to max (ps)        registers, mean
+corner    ``clk`` tree path,     ``clk`` register ``pclk`` tree path,    ``pclk`` register
+          min to max (ps)        mean (ps)        min to max (ps)        mean (ps)
 ========= ====================== ================ ====================== ================
-SS        507.7 to 771.2         648.2            139.7 to 179.2         165.6
-TT        389.5 to 599.5         497.9            110.3 to 142.4         128.9
-FF        321.5 to 499.3         412.1            94.5 to 122.3          108.9
+SS        457.9 to 588.5         575.7            88.3 to 187.4          157.7
+TT        356.4 to 462.6         447.6            71.1 to 145.9          118.6
+FF        300.6 to 397.0         375.8            61.2 to 122.6          97.5
 ========= ====================== ================ ====================== ================
 
-All figures are from run 26 (views ``kratie_ccu_slow``, ``_typical`` and
-``_fast``, and the sign-off ``clocks`` check). The chip's clock tree must
+All figures are from run 34, the latest build (views ``kratie_ccu_slow``,
+``_typical`` and ``_fast``, read by ``scripts/view_figures.py``, and
+sign-off's ``clocks`` check). The chip's clock tree must
 bring ``clk`` to the macro's pin earlier than to the chip flops that talk to
-the macro, by the port registers' mean, as our top does for its tiles. The
+the macro, by the registers' mean, as our top does for its tiles. The
 same holds for ``pclk``. If the pin were balanced as an ordinary flop pin,
 every port would lose that insertion from its budget.
 
@@ -158,39 +160,40 @@ A port register away from the mean takes its offset from the slack of its
 own port paths, which sign-off times with the register's real arrival. The
 flow aims at 30 ps, and sign-off's own check allows 5% of the period
 (62.5 ps for ``clk``, 500 ps for ``pclk``). The specification's section on
-clock trees derives what the budgets need. Run 26 measured the following.
+clock trees derives what the budgets need. Run 34 measured the following.
 
 ============ ======================================== ============== ========
 corner       worst port register (of 594 on ``clk``   from the mean  allowed
              and 79 on ``pclk``)
 ============ ======================================== ============== ========
-``clk`` SS   ``u_axi.axi_araddr_reg[3]``              47.2 ps late   62.5 ps
-``clk`` TT   ``u_axi.axi_araddr_reg[3]``              40.1 ps late   62.5 ps
-``clk`` FF   ``u_axi.axi_araddr_reg[3]``              35.9 ps late   62.5 ps
-``pclk`` SS  ``u_apb_slave.write_data_reg[3]``        21.0 ps late   500 ps
+``clk`` SS   ``u_axi.axi_araddr_reg[23]``             24.5 ps early  62.5 ps
+``clk`` TT   ``u_axi.axi_araddr_reg[23]``             14.1 ps early  62.5 ps
+``clk`` FF   ``u_feeder.gfe_ready_reg``               12.6 ps early  62.5 ps
+``pclk`` SS  ``u_apb_slave.write_data_reg[31]``       31.7 ps early  500 ps
 ============ ======================================== ============== ========
 
-Sign-off's check passes at every corner. At SS the flow's 30 ps is missed by
-17.2 ps on an AXI address register, which takes the offset from its
-output's setup, and no output keeps less than 176.9 ps of setup at SS.
-Sign-off's tightest port paths keep 74.6 ps of setup at SS and 13.4 ps of
-hold at FF.
+Sign-off's check passes at every corner, and every port register of
+``clk`` sits within the flow's 30 ps. Sign-off's tightest port paths keep
+76.2 ps of setup at SS (``lch_credit`` into
+``u_survivor.credit_returned_reg``) and 2.6 ps of hold at SS (``gfe_data``
+into the feeder's arrival registers); at FF no path keeps less than 2.1 ps
+of hold.
 
 The views' port arcs contain the insertion, because they are measured from
-the clock pin. For example, the latest launcher output leaves 770 ps after
-the edge at ``clk`` at SS, of which roughly 0.65 ns is insertion. The table
-gives the worst arc of each interface at a 10 fF load (run 26). A negative
+the clock pin. For example, the latest launcher output leaves 779 ps after
+the edge at ``clk`` at SS, of which roughly 0.59 ns is insertion. The table
+gives the worst arc of each interface at a 10 fF load (run 34). A negative
 setup means that the data may arrive that long after the edge at the pin.
 
 =========== =========== ====================== ============= ======================
 ports       setup, SS   clock to output, SS,   hold, FF      clock to output, FF,
                         latest                               earliest
 =========== =========== ====================== ============= ======================
-``lch_*``   -387 ps     770 ps                 311 ps        463 ps
-``gfe_*``   -320 ps     908 ps                 311 ps        555 ps
-``dpu_*``   -271 ps     1,030 ps               291 ps        623 ps
-``axi_*``   -256 ps     1,020 ps               306 ps        452 ps
-``apb_*``   39 ps       461 ps                 76 ps         204 ps
+``lch_*``   -268 ps     779 ps                 307 ps        429 ps
+``gfe_*``   -200 ps     804 ps                 325 ps        492 ps
+``dpu_*``   -178 ps     1,003 ps               295 ps        627 ps
+``axi_*``   -142 ps     941 ps                 322 ps        420 ps
+``apb_*``   113 ps      384 ps                 63 ps         172 ps
 =========== =========== ====================== ============= ======================
 
 The scan ports are left out, because the views give them the flow's

@@ -1,7 +1,8 @@
-Release build 1.2 (run 32)
-==========================
+Release build 1.2 (runs 32 to 34)
+=================================
 
-Run 32 is the build of release 1.2: both levels to GDS with the flow that
+Run 34 (last section) is the latest build towards release 1.2, which is
+not made: flat timing fails hold. Run 32 was its first build: both levels to GDS with the flow that
 redesigns the clock trees, the scan order and the hold repair
 (``runs/hold-buffers.rst``), signed off with ``make signoff
 SIGNOFF_FLAGS=--record``, with the routers pinned at eight threads.
@@ -142,3 +143,98 @@ reference, and 75 of the 594 port registers more than 30 ps before it.
 Next come the AXI read address and response registers (21.9 to 25.0 ps)
 and the launcher data (up to 23.3 ps). Commit e929ce0 balances the port
 registers on the mean of all flops.
+
+Run 34, the release build
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at commit e929ce0 in run 32's
+build folder (00:14 to 05:22, sign-off of the top 03:54 to 04:57). The tile's stages printed "inputs
+unchanged" up to its clean-up; its finish and views ran again for the new
+final report and came out with the same database and view files (compared
+byte for byte), and its sign-off gave::
+
+    SIGNOFF PASS ccu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with run 32's figures. The top ran from synthesis (its setup file had
+changed), with the routers at eight threads. Its routed clock ECO put 13
+port-register groups, 77 registers behind the Hi-Z write gate and three
+AXI response registers, behind delay buffers (their worst 34.5 ps before
+the mean of all flops, 618.3 ps). The clean-up met a pin without access
+point on the same scan-enable pin as run 32, routed its net again, and
+left 82 markers at the tiles' pin edges after its three rounds, each of
+which gave the same 82. The route fix then ran three rounds:
+
+====== ============== ============= ==================================
+round  slew buffers   hold buffers  what it found
+====== ============== ============= ==================================
+1      20             42            run 32's tile outputs over 30 fF
+                                    and endpoints under 2 ps; its
+                                    marker rounds left none
+2      1              3             one tile output at 31.42 fF and
+                                    three endpoints at 1.7 to 1.8 ps,
+                                    which round 1's routing had moved
+3      0              2             one tile input at 2.0 ps, listed
+                                    twice (see below)
+====== ============== ============= ==================================
+
+Round 3's two buffers went in front of the same pin,
+``g_tile[4].u_tile/nrs_data[89]``: the tile's view has setup and hold
+checks on its inputs, so ``all_registers -data_pins`` names the tile's
+inputs as well as the block-pin list, and the fix takes the pin twice.
+Sign-off passed on it; the fix (a unique endpoint list) is not in this
+build.
+
+The top's sign-off::
+
+    SIGNOFF PASS kratie_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=3967.8 ... power_mw=170.14 period_ns=1.25 setup_slack_ns=0.07623 hold_slack_ns=0.002097 ...
+
+Setup kept +76.2 ps at SS (``lch_credit`` into
+``u_survivor.credit_returned_reg``), hold +2.6 ps at SS (``gfe_data[59]``
+into the feeder) and +2.1 ps at FF (a scan link into the Hi-Z crossbar);
+the flow's final report, now reading the constraints again on the
+extracted wires, gave the same +2.6 and +2.1 ps. The worst tile output
+carried 29.84 fF at SS against 32 (``g_tile[0].u_tile/srv_data[18]``),
+the worst slew was 269.2 ps against 320, and the ``clocks`` check put the
+worst port register of ``clk`` 24.5 ps before the mean at SS
+(``u_axi.axi_araddr_reg[23]``), 14.1 ps at TT and 12.6 ps at FF. Power
+was 170.1 mW (run 26: 174.9 mW), and the static drop 0.870% on ``VDD``
+and 0.825% on ``VSS``.
+
+``make clock-figures`` on the final database: ``clk`` at the flops 581.9
+to 656.8 ps at SS (spread 75.0 ps, mean 618.6 ps), 1,719 clock buffers
+(857 balance pads, 16 from the routed clock ECO), 882 hold buffers (3.4% of
+25,870 cells: clock stage 678, routed ECO 152, clean-up 5, route fix 47),
+23 of which end only on scan inputs; 4,813 scan links within one leaf
+net with no hold buffer, and 26 of 622 links across leaves with one.
+Sign-off's arrivals put the port registers of ``clk`` from 24.5 ps before
+(``u_axi.axi_araddr_reg[23]``) to 12.4 ps after the mean at SS, 14.1 ps
+at TT and 12.6 ps at FF.
+
+``make own-checks`` on the same build: scan shift passed at both levels
+(4 chains and 7,897 flops; 36 chains and 68,615 flops, longest 1,975),
+the reset check on RTL and netlist, ``ir-sum`` (1.034% on ``VDD`` over
+both levels), the register-file report (7,293 cells, box 53.51 x 66.42 um)
+and ``vt-mix`` (SLVT 0.34% and 1.18%, routed utilization 54.1% and 52.3%,
+widest channel 10.04 um). Flat timing failed::
+
+    FAIL flat_timing: 0 slew and 0 capacitance misses; setup WNS +30.1 ps (slow), +269.8 ps across tiles; hold WNS -9.0 ps (fast), -9.0 ps across tiles; clk skew 75.3 ps, insertion 619 and 627 ps top and tile (slow)
+
+Its worst path runs from tile 1's ``u_compact.srv_valid_reg`` (clock at
+329.1 ps at FF) through the tile's output buffer and two top gates into
+``u_survivor.g_slot[1].write_select_reg`` (clock at 395.6 ps). The top's
+sign-off, on the tile's views, kept at least +2.1 ps on every hold path
+at FF. The views carry the derates on their input constraints
+(``flow/lib/abstract.tcl``), but ``write_timing_model`` writes the
+clock-to-output arcs without them, so the top sees a tile output about
+5% of its clock-to-output later than flat timing, about 11 ps at FF.
+Release 1.1's top kept a 20 ps margin at the boundary, which covered
+it; this flow removed that margin once the input side was derated. The
+mend is to derate the output arcs too, which changes the tile's views and
+so rebuilds the top from its floorplan; it was not made in this run, and
+the number of failing endpoints was not counted.
+
+``make handoff`` on this build (after commit 6c4e8ef, whose views' sanity
+bound let the top's views be written; the top's slow view had stopped on
+``scan_en``, whose setup the derates move by 53 ps) wrote every file of
+both levels, the scan views included.

@@ -151,6 +151,17 @@ again before the commit named.
                          clean-up                                                        20 slew and 48 hold buffers,
                          database,                                                       round 2 nothing to mend; not
                          route fix                                                       signed off
+34  ccu_tile   e929ce0   run 32's       +25.3     0        +12.2 / +5.0  0        0     SIGNOFF PASS (27); run 32's
+                         stages, new                                                     figures, views byte-equal
+                         finish,
+                         sign-off
+34  kratie_ccu e929ce0   synthesis to   +76.2     0        +2.6 / +2.1   0        0     SIGNOFF PASS (29), but flat
+                         GDS, sign-off                                                   timing fails hold (-9.0 ps
+                                                                                         FF, tile output); flops 581.9
+                                                                                         to 656.8 ps at SS, port
+                                                                                         registers within 24.5 ps; 882
+                                                                                         hold buffers (3.4%);
+                                                                                         170.1 mW
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -162,8 +173,8 @@ pin limits and a full clean rebuild (runs 21 and 22), output buffers at
 the tile pins and the release build (run 23), the third reserve cut and
 the frozen outline (runs 24 and 25), the route fix's capacitance bound and
 the clean sign-off (run 26), hold buffers and the top's clock tree (runs 27
-to 32), the build of release 1.2 (run 32) and its route fix in rounds
-(run 33).
+to 32), the builds of release 1.2 (runs 32 and 34) and its route fix in
+rounds (run 33).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's

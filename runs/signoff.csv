@@ -4,31 +4,31 @@ ccu_tile,bench_cycles,44108
 ccu_tile,bench_hiz_round_trip_cycles,6
 ccu_tile,bench_lost_slots,0
 ccu_tile,bench_tile_node_tests_per_kcycle,125
-ccu_tile,cell_area_um2,9113.65
+ccu_tile,cell_area_um2,8699.84
 ccu_tile,core_area_um2,16089.8
 ccu_tile,die_area_um2,17162.9
 ccu_tile,excepted_endpoints,0
 ccu_tile,exceptions,2
-ccu_tile,hold_slack_ns,0.006219
+ccu_tile,hold_slack_ns,0.005016
 ccu_tile,period_ns,1.25
-ccu_tile,power_mw,12.6437
-ccu_tile,setup_slack_ns,0.017582
+ccu_tile,power_mw,12.3314
+ccu_tile,setup_slack_ns,0.025324
 ccu_tile,synth_cells,57105
 ccu_tile,timed_endpoints,32218
-ccu_tile,wire_length_um,307051
+ccu_tile,wire_length_um,305489
 kratie_ccu,bench_bypass_hits,4635
 kratie_ccu,bench_hiz_round_trip_cycles,6
 kratie_ccu,bench_node_tests_per_kcycle,1000
-kratie_ccu,cell_area_um2,5225.11
+kratie_ccu,cell_area_um2,3967.84
 kratie_ccu,core_area_um2,288734
 kratie_ccu,die_area_um2,293395
 kratie_ccu,excepted_endpoints,1289
 kratie_ccu,exceptions,9
-kratie_ccu,hold_slack_ns,0.013368
+kratie_ccu,hold_slack_ns,0.002097
 kratie_ccu,max_delays_ns,16.25
 kratie_ccu,period_ns,1.25
-kratie_ccu,power_mw,174.889
-kratie_ccu,setup_slack_ns,0.074617
+kratie_ccu,power_mw,170.136
+kratie_ccu,setup_slack_ns,0.07623
 kratie_ccu,synth_cells,17303
 kratie_ccu,timed_endpoints,29234
-kratie_ccu,wire_length_um,916295
+kratie_ccu,wire_length_um,877426

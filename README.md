@@ -9,40 +9,48 @@ once and placed eight times, and the top `kratie_ccu` with ten SRAMs.
 
 ![kratie_ccu after routing](runs/kratie_ccu_final.png)
 
-The picture is the routed top of run 26 (M4 to M7 and the outlines, made
-with `flow/lib/image.py` from its final DEF): the eight tiles under their M7
+The picture is the routed top of run 34 (M4 to M7 and the
+outlines, made with `flow/lib/image.py` from its final DEF): the eight tiles under their M7
 straps, the spine with the staging SRAMs on the west and the Hi-Z SRAMs on
 the east, and the launcher and front-end buses in the centre channels.
 `runs/ccu_tile_final.png` shows the routed tile of the same run (M5 and M6).
 
-## Release 1.2, in progress
+## Release 1.2, not made
 
-Release 1.2 is not made yet; release 1.1 below stays the signed-off build.
-Run 32 (`runs/release-1.2.rst`) builds both levels with the flow that
-stitches the scan chains in the clock tree's order, bases every hold
-margin on a measurement, lets hold repair use the kit's delay cells,
-balances the top's tree to the 95th percentile of its groups and mends the
-routed tree by a clock ECO (`runs/hold-buffers.rst`). Its tile gave
-**SIGNOFF PASS** (27 checks, and 28 with `signoff run --release`) with
-407 hold buffers (0.7% of its cells) and 12.33 mW. Its top stopped twice
-on the way: the route clean-up on a pin without access point (mended in
-commit 83f16c0), then the route fix, which buffered tile 5's clock pin
-(mended in commit 0bd9ace). Run again from commit 0bd9ace, the route fix
-ended with no routing marker, and the top's sign-off gave **SIGNOFF
-FAIL** (27 passed; failed: slack, electrical). It misses hold at FF by
-0.47 ps on one path, a tile output into a survivor entry
-(`g_tile[5].u_tile/srv_data[40]` to
-`u_survivor.g_slot[5].g_entry[0].data_reg[40]/D`; the flow's own timing of
-the final extraction gives the same figure), and one tile output carries
-32.48 fF against its view's 32 fF (`g_tile[0].u_tile/srv_data[12]`). Its
-setup is +77.9 ps, its power 170.1 mW (run 26: 174.9 mW), and its worst
-port register 33.4 ps before the mean at SS by sign-off's measure, against
-the plan's 30 ps. The route fix had judged
-that endpoint at +0.53 ps before its own rerouting moved it. Commit
-846fc22 raises the route fix's hold bound to 2 ps on that measurement;
-it has not been run, and the top must be rebuilt from its floorplan for
-it. The capacitance miss is not yet mended. The routed tree meets this release's clock targets (Clock trees and
-hold buffers below). The table of targets below is still release 1.1's.
+Release 1.2 is not made; release 1.1 below stays the signed-off build.
+Run 34 (`runs/release-1.2.rst`), `make signoff SIGNOFF_FLAGS=--record` at
+commit e929ce0, gives **SIGNOFF PASS** at both levels (the tile with 27
+checks, the top with 29) and meets every clock, hold-buffer and power
+target of this release, but the own flat-timing check fails: hold at FF
+misses by 9.0 ps across the tile boundary (tile 1's
+`u_compact.srv_valid_reg` into `u_survivor.g_slot[1].write_select_reg`),
+where the top's sign-off on the tile's views kept +2.1 ps. The tile's
+views carry the timing derates on their input constraints but not on
+their clock-to-output arcs, so the top times a tile output about 5% of
+its clock-to-output later than flat timing does at FF (about 11 ps), and
+release 1.1's 20 ps boundary margin, which covered that, is gone. The
+mend, derated output arcs in the views, changes the tile's views and so
+rebuilds the top; it has not been made. `make handoff` wrote every view
+on this build, the top's scan views included. Against release 1.1 (run
+26), on the same RTL, netlists and outline:
+
+| figure | `ccu_tile`, run 26 | `ccu_tile`, run 34 | `kratie_ccu`, run 26 | `kratie_ccu`, run 34 |
+|---|---|---|---|---|
+| setup at SS (sign-off) | +17.6 ps | +25.3 ps | +74.6 ps | +76.2 ps |
+| hold at SS / FF (sign-off) | +15.7 / +6.2 ps | +12.2 / +5.0 ps | +14.3 / +13.4 ps | +2.6 / +2.1 ps |
+| hold buffers | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 882, 3.4% of 25,870 cells |
+| `clk` spread at the flops (SS) | 39.8 ps | 57.2 ps | 205.0 ps | 75.0 ps |
+| `clk` mean insertion (SS) | 287.4 ps | 286.6 ps | 694.0 ps | 618.6 ps |
+| worst port register from the mean (SS) | 16.2 ps | 17.4 ps | 47.2 ps | 24.5 ps |
+| power at sign-off | 12.6 mW | 12.33 mW | 174.9 mW | 170.1 mW |
+
+Met on run 34: the top's spread at most 80 ps, its port registers within
+30 ps of the mean and its mean insertion under 694 ps; hold buffers at most
+3% of the tile's cells and 10% of the top's; lower power at both levels;
+SIGNOFF PASS at both levels; every own check but flat timing. Not met:
+flat timing (hold -9.0 ps at FF across tiles). The top's figures for hold
+buffers, spread and mean come from `make clock-figures` on the final
+database, and the port registers from sign-off's clock arrivals.
 
 ## Release 1.1
 
@@ -78,37 +86,41 @@ other items below.
 
 ## Targets and measured results
 
-Every figure is from run 26 of `runs/runs.rst`, the release build: `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 2d8c05f,
-which ran `signoff run` on each level (both SIGNOFF PASS) and then `make
-own-checks` on the same build, except where a row names another source.
+Every figure is from run 34 of `runs/runs.rst`, the latest build (release
+1.2 is not made, since flat timing fails):
+`make signoff SIGNOFF_FLAGS=--record` at commit e929ce0, which ran
+`signoff run` on each level (both SIGNOFF PASS) and then `make own-checks`
+on the same build, except where a row names another source. The RTL,
+benches, synthesized netlists and outline are release 1.1's, so rows that
+rest on them alone (bench figures, size, coverage, mutants) repeat run 26's
+figures, which run 34's sign-off gave again.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, tile | 1.25 ns at SS 0.63 V 100 C | setup +17.6 ps; passes in func and shift | tile sign-off `slack` |
-| hold, tile (SS, FF) | met | +15.7 / +6.2 ps | tile sign-off `slack` |
-| core clock, top | 1.25 ns | setup +74.6 ps at SS | top sign-off `slack` |
-| hold, top (SS, FF) | met | +14.3 / +13.4 ps | top sign-off `slack` |
-| flat timing, both levels | met, with the cells' slew and capacitance limits | setup +17.6 ps, hold +2.6 ps (also across the tile boundary); 0 slew and 0 capacitance misses, so the check passes | `make flat-timing` |
+| core clock, tile | 1.25 ns at SS 0.63 V 100 C | setup +25.3 ps; passes in func and shift | tile sign-off `slack` |
+| hold, tile (SS, FF) | met | +12.2 / +5.0 ps | tile sign-off `slack` |
+| core clock, top | 1.25 ns | setup +76.2 ps at SS | top sign-off `slack` |
+| hold, top (SS, FF) | met | +2.6 / +2.1 ps | top sign-off `slack` |
+| flat timing, both levels | met, with the cells' slew and capacitance limits | setup +30.1 ps, +269.8 ps across tiles; hold -9.0 ps at FF across tiles (tile 1's `srv_valid` into the survivor), so the check **fails**; 0 slew and 0 capacitance misses (release 1.1, run 26: hold +2.6 ps, passed) | `make flat-timing` |
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
 | same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
 | lost slots, full trees (R1) | none | four trees: 0 at 24, 32 and 40 entries; streams of twelve trees (roots 0, 600 and 790 slots apart): 0 at 24 and 40 entries, at 32 entries 5 of 4,360 (790 apart) and 5 (all at once), so missed (open item `tile_entries`); RTL at commit 26008e8, unchanged in release 1.1 | tile bench, `make tile-entries` |
 | tile size | about 26,000 cells (plan), 52,000 locked | 57,105 after synthesis, 53,057 without buffers and ties | tile sign-off `size` |
-| utilization | tile 52%, top 52% | tile 52.0% of the placed netlist at the floorplan, 56.6% routed after clock tree and hold repair; top 52.0% at the floorplan, 52.8% routed | floorplan logs, `make vt-mix` |
+| utilization | tile 52%, top 52% | tile 52.0% of the placed netlist at the floorplan, 54.1% routed after clock tree and hold repair; top 52.0% at the floorplan, 52.3% routed | floorplan logs, `make vt-mix` |
 | tile aspect ratio | at most 1.5 | 1.10 (125.176 x 137.110 um) | tile sign-off `placement` |
 | outline | tile 17,100 to 17,200 um2, top 293,000 to 293,800 um2 | 17,163 and 293,395 um2 (top 535.032 x 548.370 um), the frozen outline | sign-off `goals` |
 | channels between tiles | at most 12 um | 10.04 um | `make vt-mix` |
-| SLVT share | at most 32% | tile 0.29%, top 0.61% | `make vt-mix` |
+| SLVT share | at most 32% | tile 0.34%, top 1.18% | `make vt-mix` |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, 0 markers | sign-off `routing` |
-| slew, capacitance | Liberty limits, and the views' pin limits | tile: worst slew 287.8 ps against 320; top: worst slew 287.5 ps, worst tile output load 29.86 fF at SS and 30.07 fF at FF against the views' 32 fF | sign-off `electrical` |
-| port registers | budgets counted from their mean (plan: within 30 ps) | tile 16.2 ps; top 47.2 ps after the mean at SS (`u_axi.axi_araddr_reg[3]`), against sign-off's 62.5 ps, so the plan's 30 ps is missed | sign-off `clocks` |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.20% (VSS); top 0.86% (VSS); sum over both levels 1.06% (VSS) | sign-off `ir`, `make ir-sum` |
-| power | none set | tile 12.6 mW; top 174.9 mW with tiles | sign-off `power` |
+| slew, capacitance | Liberty limits, and the views' pin limits | tile: worst slew 301.3 ps against 320; top: worst slew 269.2 ps, worst tile output load 29.84 fF at SS and 30.06 fF at FF against the views' 32 fF | sign-off `electrical` |
+| port registers | budgets counted from the mean (plan: within 30 ps) | tile 17.4 ps; top 24.5 ps before the mean at SS (`u_axi.axi_araddr_reg[23]`), against sign-off's 62.5 ps | sign-off `clocks` |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.164% (VDD), 0.185% (VSS); top 0.870% (VDD), 0.825% (VSS); sum over both levels 1.034% (VDD) | sign-off `ir`, `make ir-sum` |
+| power | none set | tile 12.33 mW; top 170.1 mW with tiles (release 1.1: 12.6 and 174.9 mW) | sign-off `power` |
 | DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182, top 594 of 2,970; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
 | mutants | 85% (all), 70% (control) | tile 90% / 95%; top 86.7% / 75% | sign-off `mutants` |
 | scan chains | within one clock, at most 2,000 flops | 36 chains, 68,615 flops, longest 1,975, each shifts through | `make scan-shift` |
-| register file | cell count and placed box in each tile | 7,292 cells with the read, bypass and write logic; box 53.5 x 64.5 um from (56.1, 4.1) um of the tile, placed in all eight tiles; global route has no overflow there (`runs/ccu_tile_regfile.png`) | `make regfile-report` |
+| register file | cell count and placed box in each tile | 7,293 cells with the read, bypass and write logic; box 53.51 x 66.42 um, placed in all eight tiles (`runs/ccu_tile_regfile.png` is run 26's) | `make regfile-report` |
 | coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.5% | sign-off `coverage` |
 
 ## Clock trees and hold buffers
@@ -118,30 +130,28 @@ extracted wires and sign-off's functional constraints, and takes the hold
 buffers of each stage from that stage's database. Insertion runs from the
 level's `clk` port to its flops' clock pins; the tile is timed alone, with
 the `BUFx2` driving cell that its constraints give every input. Run 26 is
-release 1.1; run 32 is the build of the flow described below
-(`runs/release-1.2.rst`).
+release 1.1 and run 34 the latest build (`runs/release-1.2.rst`).
 
-| figure, SS | `ccu_tile`, run 26 | `ccu_tile`, run 32 | `kratie_ccu`, run 26 | `kratie_ccu`, run 32 |
+| figure, SS | `ccu_tile`, run 26 | `ccu_tile`, runs 32 and 34 | `kratie_ccu`, run 26 | `kratie_ccu`, run 34 |
 |---|---|---|---|---|
-| `clk` insertion at the flops | 267.4 to 307.3 ps, mean 287.4 ps | 252.6 to 309.9 ps, mean 286.6 ps | 638.2 to 843.2 ps, mean 694.0 ps | 584.0 to 658.0 ps, mean 619.5 ps (after the clean-up) |
-| spread, max minus min | 39.8 ps | 57.2 ps | 205.0 ps | 74.0 ps (after the clean-up) |
-| buffers on the clock nets | 1,332 | 1,330 | 2,581, of them 1,666 balance pads | 1,708, of them 857 balance pads and 5 from the routed clock ECO |
+| `clk` insertion at the flops | 267.4 to 307.3 ps, mean 287.4 ps | 252.6 to 309.9 ps, mean 286.6 ps | 638.2 to 843.2 ps, mean 694.0 ps | 581.9 to 656.8 ps, mean 618.6 ps |
+| spread, max minus min | 39.8 ps | 57.2 ps | 205.0 ps | 75.0 ps |
+| buffers on the clock nets | 1,332 | 1,330 | 2,581, of them 1,666 balance pads | 1,719, of them 857 balance pads and 16 from the routed clock ECO |
 | hold buffers, clock stage | 6,123 | 351 | 15,148 | 678 |
 | hold buffers, global route | 118 | 12 | not repaired there | not repaired there |
 | hold buffers, routed ECO | 2 | 44 | 1,981 | 152 |
 | hold buffers, route clean-up | 0 | 0 | 101 | 5 |
-| hold buffers, route fix | no such stage | no such stage | 3 | 10 |
-| hold buffers in all | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 845, 3.3% of about 25,800 cells |
-| hold buffers ending only on scan inputs | 5,004 | 24 | 7,479 | not counted yet |
-| port registers from their mean (sign-off, SS) | 16.2 ps | 17.4 ps | 47.2 ps | 33.4 ps (sign-off); -19.3 to +16.1 ps after the routed ECO by the flow's own figure |
+| hold buffers, route fix | no such stage | no such stage | 3 | 47, in three rounds |
+| hold buffers in all | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 882, 3.4% of 25,870 cells |
+| hold buffers ending only on scan inputs | 5,004 | 24 | 7,479 | 23 |
+| worst port register from the mean (sign-off, SS) | 16.2 ps | 17.4 ps | 47.2 ps | 24.5 ps |
 
-The top's run 32 column, but for the port registers, is read from its
-clean-up database and that stage's extraction (`FIGURES_DB` and
-`FIGURES_SPEF`), before the route fix, which added 20 slew and 10 hold
-buffers. Cells are standard cells without fill,
-taps and decap. The flow of run 32
-differs from release 1.1 in four ways, each followed with its figures in
-`runs/hold-buffers.rst`:
+The run 34 columns are `make clock-figures` on each level's final
+database with its own extraction; the tile's stages are those of run 32,
+whose figures it repeats. Cells are standard cells without fill, taps and
+decap. The flow of run 34 differs from release 1.1 in these ways,
+each followed with its figures in `runs/hold-buffers.rst` and
+`runs/release-1.2.rst`:
 
 - The scan chains are stitched again after the clock tree, in the tree's
   order, so that consecutive flops share a leaf net wherever they can: in
@@ -151,7 +161,8 @@ differs from release 1.1 in four ways, each followed with its figures in
   difference: the tile keeps 4 ps at the clock stage and global route (the
   99th percentile of the drift to sign-off's extraction, run 28) and 5 ps
   in its routed ECO (flat timing inside a tile, run 26); the top mends to
-  the uncertainty alone. The views carry the timing derates on their input
+  the uncertainty alone up to its clean-up, and its route fix to 2 ps over
+  it (the drift of run 32's fix). The views carry the timing derates on their input
   constraints, which `write_timing_model` leaves out (5.1 to 10.8 ps of
   hold at FF), so the top no longer covers the tile boundary by a margin.
   Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67).
@@ -159,10 +170,15 @@ differs from release 1.1 in four ways, each followed with its figures in
   the tiles' flops, whichever is later), not to the latest group; late
   port-register groups get a driver of their own, and the SRAMs are
   clocked 40 ps before the registers.
-- The routed clock ECO measures the extracted tree: late port registers
-  get a branch from the buffer whose branch lands nearest the mean, early
-  ones a delay buffer, flops more than 78 ps before the latest a delay
-  buffer on their leaf net, and slow edges a copy of their driver.
+- The routed clock ECO measures the extracted tree: port registers late
+  on the mean of all flops (where the port budgets count from) get a
+  branch from the buffer whose branch lands nearest that mean, early ones
+  a delay buffer, flops more than 78 ps before the latest a delay buffer
+  on their leaf net, and slow edges a copy of their driver.
+- The route fix runs in rounds, each on the extracted wires of the one
+  before, until one has nothing to mend (at most three), since its own
+  routing moves its neighbours' wires: in run 32 a single round left one
+  tile output at 32.48 fF and one hold endpoint at -0.47 ps.
 
 The tile's spread grew from 39.8 to 57.2 ps with the chains in tree order
 and the lower margins; the tile has no spread target of its own, and its
@@ -219,30 +235,35 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   them before the reserve cut, with at most two instances. Of the reserve
   cut's figures, 9 is searched and 15 and 12 are measured by the occupancy
   model's check.
-- Release 1.1's tile carries 6,243 hold buffers and its top 17,233 (40.1%
-  of its cells), and its top's registers spread over 205.0 ps at SS, with
-  the worst port register 47.2 ps after the mean (run 26). Run 32's flow
-  brings these to 407 and 835 hold buffers, a spread of 74.0 ps and port
-  registers within 19.3 ps of their mean (flow figures), but its top
-  failed sign-off on hold (0.47 ps) and one tile output's load (Release
-  1.2, in progress), and sign-off puts its worst port register 33.4 ps
-  from the mean.
-- In run 32 the routers met pins without access point (DRT-1231) on
-  scan-enable pins of the crossbars' response registers in the routed ECO
-  and the clean-up, and left 86 markers beside the tiles' pin edges after
-  the clean-up's three rounds. The route fix's own route then ended with
-  none, so its new rounds over the markers' neighbours did not run.
-- The flow's final report (`final_report.txt`) reads the constraints
-  before the extracted wires and not again, so its port budgets count from
-  reference registers timed on estimates: run 32's top reported hold at
-  -20.8 ps (SS) and -18.3 ps (FF) on input-port paths, where sign-off's SS
-  hold passed and its FF hold missed only the one path above.
+- In run 34 the top's route clean-up met a pin without access point
+  (DRT-1231) on the same scan-enable pin as in run 32
+  (`u_node_xbar.response_data_reg[979]/SE`), routed its net again, and left
+  82 markers beside the tiles' pin edges: its three marker rounds each
+  gave the same 82, so two of them (about 20 minutes) were spent for
+  nothing. The route fix's first round, whose marker rounds also take the
+  neighbouring cells' nets, ended with none.
+- The route fix takes a tile input twice as a hold endpoint, since the
+  tile's view gives its inputs setup and hold checks and
+  `all_registers -data_pins` names them besides the block-pin list; in run
+  34 its third round put two buffers in front of
+  `g_tile[4].u_tile/nrs_data[89]`. Sign-off passed on it. The fix is
+  committed after run 34 and has not been run.
+- Flat timing fails on run 34: hold -9.0 ps at FF across the tile
+  boundary (tile 1's `u_compact.srv_valid_reg` into
+  `u_survivor.g_slot[1].write_select_reg`), where the top's sign-off on
+  the tile's views kept +2.1 ps. The views' clock-to-output arcs carry no
+  timing derate, unlike their input constraints, so the top times tile
+  outputs about 11 ps late at FF; how many endpoints miss was not counted.
+  The mend (derated output arcs) rebuilds the top and has not been made,
+  so release 1.2 is not made.
+- The route fix's third round is the last, and nothing checks its own
+  routing before the final extraction; sign-off does.
 - The tile's rtl check rests 51 of 23,425 compare points on its random runs
   (run 26), since synthesis restructured the second edge unit's numerators
   (`[[retimed]]` in `signoff/ccu_tile.toml`).
-- Every hold margin of the top's routed stages is zero over the
-  uncertainty, resting on the tile's measurement, which the top's
-  sign-off has yet to confirm.
+- Every hold margin of the top's routed stages up to the clean-up is zero
+  over the uncertainty; run 34's top sign-off kept +2.6 ps at SS and +2.1
+  ps at FF, the route fix's 2 ps bound.
 - The SRAM models are typical only, so every figure that rests on them
   (SRAM paths, macro power, IR drop) is an estimate; the IR analysis feeds
   each supply over all its M9 straps, not from point bumps.
