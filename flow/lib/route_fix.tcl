@@ -73,7 +73,10 @@ foreach inst [$block getInsts] {
     set end_pins [concat $end_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && is_clock == 0"]]
   }
 }
-foreach pin $end_pins {
+# A tile's view gives its inputs setup and hold checks, so all_registers
+# names them as well: each pin is taken once, or it gets two buffers in a
+# row, as g_tile[4].u_tile/nrs_data[89] did in run 34's third round.
+foreach pin [lsort -unique $end_pins] {
   set hold_slack [get_property $pin slack_min]
   if {$hold_slack < $hold_bound} {
     lappend hold_ends [list [get_full_name $pin] $hold_slack [get_property $pin slack_max]]
