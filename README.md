@@ -24,11 +24,13 @@ checks, the top with 29) and meets every clock, hold-buffer and power
 target of this release, but the own flat-timing check fails: hold at FF
 misses by 9.0 ps across the tile boundary (tile 1's
 `u_compact.srv_valid_reg` into `u_survivor.g_slot[1].write_select_reg`),
-where the top's sign-off on the tile's views kept +2.1 ps. The tile's
-views carry the timing derates on their input constraints but not on
-their clock-to-output arcs, so the top times a tile output about 5% of
-its clock-to-output later than flat timing does at FF (about 11 ps), and
-release 1.1's 20 ps boundary margin, which covered that, is gone. The
+where the top's sign-off on the tile's views kept at least +2.1 ps on
+every path. The tile's views carry the timing derates on their input
+constraints but not on their clock-to-output arcs, so, by our reading of
+the path, the top times a tile output about 5% of its clock-to-output
+later than flat timing does (the gap here is at least 11 ps; the arcs were
+not compared one by one), and release 1.1's 20 ps boundary margin, which
+covered that, is gone. The
 mend, derated output arcs in the views, changes the tile's views and so
 rebuilds the top; it has not been made. `make handoff` wrote every view
 on this build, the top's scan views included. Against release 1.1 (run
