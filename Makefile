@@ -217,7 +217,7 @@ scan-chains-top: finish-top scan-chains-tile
 HANDOFF_FILES = final.gds final.spef views/$(1).v views/$(1).lef \
 	$(foreach corner,slow typical fast,views/$(1)_$(corner).lib) $(foreach mode,func shift,views/$(1)_$(mode).sdc) \
 	views/$(1)_scan.def views/$(1)_scan_chains.txt
-OWN_CHECK_LOGS := scan_shift_tile scan_shift_top reset_rtl reset_netlist flat_timing ir_sum regfile_report \
+OWN_CHECK_LOGS := scan_shift_tile scan_shift_top reset_rtl reset_netlist flat_timing_slow flat_timing_typical flat_timing_fast ir_sum regfile_report \
 	vt_mix_ccu_tile vt_mix_kratie_ccu
 
 handoff: abstract-tile abstract-top scan-chains-tile scan-chains-top
@@ -305,9 +305,16 @@ reset-check:
 	scripts/reset_check.sh rtl 2>&1 | tee build/checks/reset_rtl.log | tail -1
 	scripts/reset_check.sh netlist 2>&1 | tee build/checks/reset_netlist.log | tail -1
 
+# One session a corner, side by side.
 flat-timing:
 	mkdir -p build/checks
-	sta -no_init -exit -threads 4 scripts/flat_timing.tcl 2>&1 | tee build/checks/flat_timing.log | grep -E '^(PASS|FAIL)'
+	for corner in slow typical fast; do \
+	  FLAT_CORNER=$$corner sta -no_init -exit -threads 4 scripts/flat_timing.tcl > build/checks/flat_timing_$$corner.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in 1 2 3; do wait -n || status=1; done; \
+	grep -h -E '^(PASS|FAIL)' $(foreach corner,slow typical fast,build/checks/flat_timing_$(corner).log); \
+	exit $$status
 
 ir-sum:
 	mkdir -p build/checks

@@ -1,9 +1,11 @@
-# Flat timing of kratie_ccu with every tile as its netlist, in mode func.
-# Run from the repository as: sta -no_init -exit -threads 2 scripts/flat_timing.tcl
-# FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF name
-# other files than the final ones. FLAT_TOP_SPEF=none and FLAT_TILE_SPEF=none
-# time without wires, which is only good for trying the script on a placed
-# design.
+# Flat timing of kratie_ccu with every tile as its netlist, in mode func, at
+# one corner a session, since with several corners loaded the timer mixes
+# their clock arrivals. Run from the repository as:
+#   FLAT_CORNER=fast sta -no_init -exit -threads 4 scripts/flat_timing.tcl
+# FLAT_CORNER is slow, typical or fast. FLAT_TOP_NETLIST, FLAT_TILE_NETLIST,
+# FLAT_TOP_SPEF and FLAT_TILE_SPEF name other files than the final ones.
+# FLAT_TOP_SPEF=none and FLAT_TILE_SPEF=none time without wires, which is
+# only good for trying the script on a placed design.
 
 proc argument {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -30,28 +32,29 @@ foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef] {
   }
 }
 
+set corner [argument FLAT_CORNER ""]
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
+  fail "FLAT_CORNER is '$corner', not slow, typical or fast"
+}
+
 if {[catch {
   source flow/lib/platform.tcl
 
-  # slow and fast corners; the SRAMs have a typical view only
-  define_corners slow fast
-  foreach lib [cell_libs SS] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [cell_libs FF] {
-    read_liberty -corner fast $lib
+  # the SRAMs have a typical view only
+  define_corners $corner
+  foreach lib [cell_libs [dict get {slow SS typical TT fast FF} $corner]] {
+    read_liberty -corner $corner $lib
   }
   foreach lib $sram_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $lib
+    read_liberty -corner $corner $lib
   }
 
   # Instances without connections (fill, taps, decap) are left out of a
   # copy of each netlist, since the routed top holds millions of them. The
   # tile's netlist is read as a module, so no tile Liberty is used.
-  file mkdir build/scripts/flat
+  file mkdir build/scripts/flat_$corner
   foreach netlist [list $tile_netlist $top_netlist] level {ccu_tile kratie_ccu} {
-    set copy build/scripts/flat/$level.v
+    set copy build/scripts/flat_$corner/$level.v
     exec grep -v -E {^ *[A-Za-z0-9_]+ +[^ ]+ *\(\); *$} $netlist > $copy
     read_verilog $copy
   }
@@ -127,7 +130,7 @@ set boundary [get_pins -of_objects $tiles]
 set failures 0
 set figures {}
 
-# Slew and capacitance at both corners against the cells' own limits. Only
+# Slew and capacitance against the cells' own limits. Only
 # here do the top's nets into a tile meet the loads behind its pins.
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
@@ -169,7 +172,7 @@ if {$sram_pins == 0} {
 }
 lappend figures "$slew_misses slew and $capacitance_misses capacitance misses"
 
-foreach {check corner side} {setup slow max hold fast min} {
+foreach {check side} {setup max hold min} {
   set overall [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
   set paths [find_timing_paths -through $boundary -path_delay $side -scenes $corner \
     -group_path_count 1 -sort_by_slack]
@@ -188,10 +191,10 @@ foreach {check corner side} {setup slow max hold fast min} {
   if {$overall < 0 || $crossing < 0} {
     incr failures
   }
-  lappend figures [format "%s WNS %+.1f ps (%s), %+.1f ps across tiles" $check $overall $corner $crossing]
+  lappend figures [format "%s WNS %+.1f ps, %+.1f ps across tiles" $check $overall $crossing]
 }
 
-# clk arrival at the flops: the latest at slow, the earliest at fast
+# clk pins of the flops at each level
 set top_pins {}
 set tile_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -223,30 +226,28 @@ proc spread {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
-foreach {corner side} {slow max fast min} {
-  set top [arrivals $top_pins $side]
-  set tile [arrivals $tile_pins $side]
-  if {[llength $top] == 0 || [llength $tile] == 0} {
-    fail "no clk arrival at the flops at $corner"
-  }
-  lassign [spread $top] top_min top_mean top_max
-  lassign [spread $tile] tile_min tile_mean tile_max
-  set skew [expr {max($top_max, $tile_max) - min($top_min, $tile_min)}]
-  puts [format "clk insertion at %s: top flops %.1f to %.1f ps, mean %.1f (%d flops); tile flops %.1f to %.1f ps, mean %.1f (%d flops)" \
-    $corner $top_min $top_max $top_mean [llength $top] $tile_min $tile_max $tile_mean [llength $tile]]
-  puts [format "clk skew at %s: %.1f ps across both levels, tile mean minus top mean %+.1f ps" \
-    $corner $skew [expr {$tile_mean - $top_mean}]]
-  if {$corner eq "slow"} {
-    lappend figures [format "clk skew %.1f ps, insertion %.0f and %.0f ps top and tile (slow)" $skew $top_mean $tile_mean]
-  }
+# clk arrival at the flops: the earliest at fast, the latest elsewhere
+set side [expr {$corner eq "fast" ? "min" : "max"}]
+set top [arrivals $top_pins $side]
+set tile [arrivals $tile_pins $side]
+if {[llength $top] == 0 || [llength $tile] == 0} {
+  fail "no clk arrival at the flops at $corner"
 }
+lassign [spread $top] top_min top_mean top_max
+lassign [spread $tile] tile_min tile_mean tile_max
+set skew [expr {max($top_max, $tile_max) - min($top_min, $tile_min)}]
+puts [format "clk insertion at %s: top flops %.1f to %.1f ps, mean %.1f (%d flops); tile flops %.1f to %.1f ps, mean %.1f (%d flops)" \
+  $corner $top_min $top_max $top_mean [llength $top] $tile_min $tile_max $tile_mean [llength $tile]]
+puts [format "clk skew at %s: %.1f ps across both levels, tile mean minus top mean %+.1f ps" \
+  $corner $skew [expr {$tile_mean - $top_mean}]]
+lappend figures [format "clk skew %.1f ps, insertion %.0f and %.0f ps top and tile" $skew $top_mean $tile_mean]
 
 set note ""
 if {$top_spef eq "none" || $tile_spef eq "none"} {
   set note " (without parasitics, not a sign-off figure)"
 }
 if {$failures} {
-  puts "FAIL flat_timing: [join $figures {; }]$note"
+  puts "FAIL flat_timing at $corner: [join $figures {; }]$note"
   exit 1
 }
-puts "PASS flat_timing: [join $figures {; }]$note"
+puts "PASS flat_timing at $corner: [join $figures {; }]$note"

@@ -101,6 +101,104 @@ if {$shifted == 0} {
 }
 puts "abstract: $shifted input constraints of $view moved by the derates"
 
+# Early clock-to-output arcs
+# write_timing_model gives each output one arc from clk, taken from the late
+# path, and the parent then uses it for hold too. The early path is shorter
+# by 8 to 14 ps at the fast corner and 15 to 27 ps at the slow one, mostly
+# because the timer takes the low end of each pin's capacitance range for
+# it. Every rising_edge arc is therefore written twice: as it stands, and a
+# copy whose delays are moved by the early path's difference at each edge of
+# the pin. The timer takes the later arc for setup and the earlier for hold.
+# OpenSTA merges arcs between the same pins, and drops an arc without a
+# condition beside one with, so both copies get a condition that always
+# holds, with the terms in a different order.
+proc output_arrivals {} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach delay {min max} {
+        foreach path [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          set start [get_full_name [get_property $path startpoint]]
+          if {[string first / $start] < 0} {
+            error "abstract: the $delay path to [get_full_name $port] starts at the port $start"
+          }
+          set points [get_property $path points]
+          dict set arrivals [get_full_name $port] $edge $delay [get_property [lindex $points end] arrival]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+set arrivals [output_arrivals]
+
+proc early_copy {group pin arrivals view} {
+  foreach edge {rise fall} {
+    if {![dict exists $arrivals $pin $edge min] || ![dict exists $arrivals $pin $edge max]} {
+      error "abstract: no $edge path to $pin for its clock-to-output arc in $view"
+    }
+    set late [dict get $arrivals $pin $edge max]
+    set gap [expr {[dict get $arrivals $pin $edge min] - $late}]
+    if {$gap > 1.0 || $gap < -0.1 * $late - 5.0} {
+      error "abstract: early path to $pin ($edge) differs from the late one by $gap ps"
+    }
+    dict set gaps $edge $gap
+  }
+  set lines {}
+  set table ""
+  foreach line [split $group "\n"] {
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set table $edge
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table ""
+    } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values]} {
+      set moved [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + [dict get $gaps $table]}]}]
+      set line [format {%svalues("%s");} $indent [join $moved ,]]
+    }
+    lappend lines $line
+  }
+  return [join $lines "\n"]
+}
+
+set lines {}
+set pin ""
+set group {}
+set depth 0
+set doubled 0
+foreach line [split $text "\n"] {
+  if {$depth == 0 && [regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+    set pin $name
+  }
+  if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+    set group [list $line]
+    set depth 1
+    continue
+  }
+  if {$depth > 0} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    set group [join $group "\n"]
+    if {[regexp {\n(\s*)timing_type : rising_edge;} $group -> indent]} {
+      set late [regsub {timing_type : rising_edge;} $group "timing_type : rising_edge;\n${indent}when : \"scan_en | !scan_en\";"]
+      set early [regsub {timing_type : rising_edge;} [early_copy $group $pin $arrivals $view] "timing_type : rising_edge;\n${indent}when : \"!scan_en | scan_en\";"]
+      lappend lines $late $early
+      incr doubled
+    } else {
+      lappend lines $group
+    }
+    continue
+  }
+  lappend lines $line
+}
+set text [join $lines "\n"]
+if {$doubled == 0} {
+  error "abstract: no clock-to-output arc in $view"
+}
+puts "abstract: $doubled clock-to-output arcs of $view with an early copy"
+
 # Output pin load limit
 # Nor does it limit the outputs' load. Each output pin gets the load that
 # the level's constraints time it with, so the parent buffers a longer net.
