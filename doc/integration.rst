@@ -335,6 +335,19 @@ tile, whose outputs leave from a BUFx4f at the pin, and 10 fF on the top. A
 parent that needs a longer net must buffer it. The views carry no driving
 cell on their inputs.
 
+Each output has two ``rising_edge`` arcs from its clock. The first is the
+latest path to the pin, as ``write_timing_model`` writes it, and serves
+setup. The second is the same table moved by the difference between the
+earliest and the latest path at each edge, and serves hold: 8 to 14 ps at
+FF and 15 to 27 ps at SS on the tile, because the timer takes the low end
+of each pin's capacitance range on the early path. With one arc, the top
+read hold across the tile boundary up to 9 ps better at FF than flat
+timing did (run 34). OpenSTA merges arcs between the same pins and drops an
+arc without a condition beside one that has one, so both arcs carry a
+``when`` condition that always holds (``scan_en | !scan_en`` and
+``!scan_en | scan_en``). A timer that reads the view takes the later arc
+for setup and the earlier one for hold.
+
 Known limits of this release
 ----------------------------
 

@@ -94,6 +94,15 @@ if {[catch read_parasitics message]} {
   fail "cannot read parasitics: $message"
 }
 
+# The port budgets name their reference registers when the SDC is read, so
+# it is read again on the extracted wires, as sign-off reads it. Read before
+# the wires alone, the reference gave gfe_data's hold at SS -54 ps on run
+# 34, where sign-off measured +2.6 ps.
+if {[catch {read_sdc constraints/kratie_ccu/kratie_ccu.sdc} message]} {
+  fail "cannot read the top's SDC again: $message"
+}
+set_propagated_clock [all_clocks]
+
 # Drivers without parasitics are allowed only where they load nothing
 # (unused inputs, clock tree dummy loads).
 if {$top_spef ne "none" && $tile_spef ne "none"} {
