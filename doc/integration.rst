@@ -5,9 +5,10 @@ Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 535.032 x
 548.370 um, that contains eight copies of the hardened tile ``ccu_tile`` and
 ten SRAMs. The chip places one macro per graphics cluster. Every port is
 registered inside the macro, and the macro has one supply pair. Figures for
-both levels come from run 26, the release build, as numbered in
-the run table. Where a figure is read from a view, the view is the one
-written by that run.
+both levels come from run 35, the build of release 1.2, as numbered in the
+run table, except where a section names run 26, the build of release 1.1,
+whose floorplan, pins and grid release 1.2 keeps. Where a figure is read
+from a view, the view is the one written by that run.
 
 Pins
 ----
@@ -114,18 +115,27 @@ count from.
 corner    ``clk`` tree path,     ``clk`` register ``pclk`` tree path,    ``pclk`` register
           min to max (ps)        mean (ps)        min to max (ps)        mean (ps)
 ========= ====================== ================ ====================== ================
-SS        457.9 to 588.5         575.7            88.3 to 187.4          157.7
-TT        356.4 to 462.6         447.6            71.1 to 145.9          118.6
-FF        300.6 to 397.0         375.8            61.2 to 122.6          97.5
+SS        449.5 to 329.0         560.2            88.3 to 187.3          157.7
+TT        349.1 to 265.1         435.7            71.1 to 145.9          118.6
+FF        293.9 to 386.4         366.0            61.2 to 122.6          97.5
 ========= ====================== ================ ====================== ================
 
-All figures are from run 34, the latest build (views ``kratie_ccu_slow``,
+All figures are from run 35, the release build (views ``kratie_ccu_slow``,
 ``_typical`` and ``_fast``, read by ``scripts/view_figures.py``, and
 sign-off's ``clocks`` check). The chip's clock tree must
 bring ``clk`` to the macro's pin earlier than to the chip flops that talk to
 the macro, by the registers' mean, as our top does for its tiles. The
 same holds for ``pclk``. If the pin were balanced as an ordinary flop pin,
 every port would lose that insertion from its budget.
+
+At SS and TT the views' ``max_clock_tree_path`` of ``clk`` is below its
+``min_clock_tree_path``. In run 35 the latest ``clk`` sink is a flop inside
+a tile, and ``write_timing_model`` gives for it the arrival at the tile's
+clock pin, without the tile's own insertion. The flat timing of run 35,
+which reads the tiles' netlists, puts ``clk`` at the flops (top and tiles)
+at 555.9 to 641.4 ps at SS and 437.2 to 497.4 ps at TT on the late
+analysis, and from 315.0 ps at FF on the early one. Those are the figures
+to balance against; the views' arcs are left as the tool writes them.
 
 Port timing
 -----------
@@ -160,40 +170,41 @@ A port register away from the mean takes its offset from the slack of its
 own port paths, which sign-off times with the register's real arrival. The
 flow aims at 30 ps, and sign-off's own check allows 5% of the period
 (62.5 ps for ``clk``, 500 ps for ``pclk``). The specification's section on
-clock trees derives what the budgets need. Run 34 measured the following.
+clock trees derives what the budgets need. Run 35 measured the following.
 
 ============ ======================================== ============== ========
 corner       worst port register (of 594 on ``clk``   from the mean  allowed
              and 79 on ``pclk``)
 ============ ======================================== ============== ========
-``clk`` SS   ``u_axi.axi_araddr_reg[23]``             24.5 ps early  62.5 ps
-``clk`` TT   ``u_axi.axi_araddr_reg[23]``             14.1 ps early  62.5 ps
-``clk`` FF   ``u_feeder.gfe_ready_reg``               12.6 ps early  62.5 ps
+``clk`` SS   ``u_axi.axi_araddr_reg[32]``             27.4 ps early  62.5 ps
+``clk`` TT   ``u_feeder.arrival_fields_reg[3]``       19.9 ps early  62.5 ps
+``clk`` FF   ``u_feeder.arrival_fields_reg[1]``       18.6 ps early  62.5 ps
 ``pclk`` SS  ``u_apb_slave.write_data_reg[31]``       31.7 ps early  500 ps
 ============ ======================================== ============== ========
 
 Sign-off's check passes at every corner, and every port register of
 ``clk`` sits within the flow's 30 ps. Sign-off's tightest port paths keep
-76.2 ps of setup at SS (``lch_credit`` into
-``u_survivor.credit_returned_reg``) and 2.6 ps of hold at SS (``gfe_data``
+79.3 ps of setup at SS (``lch_credit`` into
+``u_survivor.credit_returned_reg``) and 2.2 ps of hold at SS (``gfe_data``
 into the feeder's arrival registers); at FF no path keeps less than 2.1 ps
 of hold.
 
 The views' port arcs contain the insertion, because they are measured from
-the clock pin. For example, the latest launcher output leaves 779 ps after
-the edge at ``clk`` at SS, of which roughly 0.59 ns is insertion. The table
-gives the worst arc of each interface at a 10 fF load (run 34). A negative
+the clock pin. For example, the latest launcher output leaves 785 ps after
+the edge at ``clk`` at SS, of which roughly 0.56 ns is insertion. The table
+gives the worst arc of each interface at a 10 fF load (run 35), the
+earliest from the views' early arcs. A negative
 setup means that the data may arrive that long after the edge at the pin.
 
 =========== =========== ====================== ============= ======================
 ports       setup, SS   clock to output, SS,   hold, FF      clock to output, FF,
                         latest                               earliest
 =========== =========== ====================== ============= ======================
-``lch_*``   -268 ps     779 ps                 307 ps        429 ps
-``gfe_*``   -200 ps     804 ps                 325 ps        492 ps
-``dpu_*``   -178 ps     1,003 ps               295 ps        627 ps
-``axi_*``   -142 ps     941 ps                 322 ps        420 ps
-``apb_*``   113 ps      384 ps                 63 ps         172 ps
+``lch_*``   -261 ps     785 ps                 300 ps        405 ps
+``gfe_*``   -222 ps     804 ps                 315 ps        475 ps
+``dpu_*``   -165 ps     974 ps                 277 ps        586 ps
+``axi_*``   -132 ps     934 ps                 315 ps        396 ps
+``apb_*``   113 ps      386 ps                 62 ps         165 ps
 =========== =========== ====================== ============= ======================
 
 The scan ports are left out, because the views give them the flow's
@@ -242,9 +253,9 @@ straps on M9 that run north to south over the whole core (y 2.15 to
 6.16 + 25k um for ``VDD``. M8 straps of the same size run east to west
 under them, inside the macro and not as pins.
 
-Sign-off's IR analysis of run 26 fed each net over its 22 M9 straps, each
+Sign-off's IR analysis of run 35 fed each net over its 22 M9 straps, each
 held at the ideal supply along its whole length. The configuration gives no
-separate feed points. The tile's analysis (run 26) fed the tile the same way
+separate feed points. The tile's analysis (run 35) fed the tile the same way
 over its 25 M6 straps per net. We therefore ask the chip grid to land on
 every strap of both nets from the Pad layer, with taps at most 25 um apart
 along each strap, the straps' own pitch. Even then the top's drop will be
@@ -256,14 +267,14 @@ The limit is 3% per rail, shared between the levels, since their drops add.
 ============== ====== ================ ================ ===================
 level          share  ``VDD``          ``VSS``          run
 ============== ====== ================ ================ ===================
-``ccu_tile``   1%     0.164%           0.196%           run 26
-``kratie_ccu`` 2%     0.862% (6.04 mV) 0.864% (6.05 mV) run 26
-sum            3%     1.026%           1.060%           ``make ir-sum`` on
+``ccu_tile``   1%     0.164%           0.185%           run 35
+``kratie_ccu`` 2%     0.870% (6.09 mV) 0.825% (5.77 mV) run 35
+sum            3%     1.034%           1.010%           ``make ir-sum`` on
                                                         both
 ============== ====== ================ ================ ===================
 
-The drop is computed at TT (0.7 V) with the workload's power, 174.9 mW for
-the macro in run 26, and the SRAMs at the specification's 3 mW (256x64) and
+The drop is computed at TT (0.7 V) with the workload's power, 170.1 mW for
+the macro in run 35, and the SRAMs at the specification's 3 mW (256x64) and
 5 mW (256x128). The drop from the chip's supply to the straps adds to these
 figures.
 
@@ -285,9 +296,10 @@ Views
 ``make handoff`` collects the views of both levels in
 ``build/handoff/ccu_tile`` and ``build/handoff/kratie_ccu``, and the
 register-file report and the own checks' results in ``build/handoff``. It
-stops on a file that is missing or empty. The views of release 1.1 were
-written by ``make handoff`` on the build of run 26, after its ``make
-signoff``, and every file in the table below came from that build.
+stops on a file that is missing or empty. The views of release 1.2 were
+written by ``make handoff`` on the build of run 35, after its ``make
+signoff``, and every file in the table below came from that build (those
+of release 1.1 from run 26's).
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +391,6 @@ Known limits of this release
        or 40.
      - ``make tile-entries``, design review U2 (open item
        ``tile_entries``)
-   * - The worst port register sits further from the mean than the flow's
-       30 ps (Port timing above).
-     - 47.2 ps late at SS, against 62.5 ps allowed by sign-off.
-     - Sign-off ``clocks``, run 26
    * - The SRAM models are typical only, so SRAM path slack, the macro's
        power and the IR drop are estimates (SRAM models above).
      - Flat access of 0.218 ns at every corner, derated by 10%.

@@ -755,10 +755,10 @@ offset broke a budget. The register furthest from the mean was
 address output. A late output register takes its offset from the output's
 setup, and no output kept less than 176.9 ps of setup at SS (run 23: the
 feeder's arrival registers, up to 31.0 ps early, whose input paths kept at
-least 301.3 ps of setup). In run 34 every port register sat
-within 24.5 ps of the mean at SS, and the tightest port paths kept 76.2 ps
-of setup at SS and 2.6 ps of hold at SS (``gfe_data`` into the feeder's
-arrival registers). The 30 ps is therefore a target of the
+least 301.3 ps of setup). In run 35, the build of release 1.2, every port
+register sat within 27.4 ps of the mean at SS, and the tightest port paths
+kept 79.3 ps of setup at SS and 2.2 ps of hold at SS (``gfe_data`` into the
+feeder's arrival registers). The 30 ps is therefore a target of the
 clock ECO, not a bound that the budgets need, and sign-off's own check holds every offset
 within 62.5 ps.
 

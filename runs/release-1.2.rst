@@ -1,8 +1,7 @@
-Release build 1.2 (runs 32 to 34)
+Release build 1.2 (runs 32 to 35)
 =================================
 
-Run 34 (last section) is the latest build towards release 1.2, which is
-not made: flat timing fails hold. Run 32 was its first build: both levels to GDS with the flow that
+Run 35 (last section) is the release build. Run 32 was its first build: both levels to GDS with the flow that
 redesigns the clock trees, the scan order and the hold repair
 (``runs/hold-buffers.rst``), signed off with ``make signoff
 SIGNOFF_FLAGS=--record``, with the routers pinned at eight threads.
@@ -224,17 +223,153 @@ Its worst path runs from tile 1's ``u_compact.srv_valid_reg`` (clock at
 329.1 ps at FF) through the tile's output buffer and two top gates into
 ``u_survivor.g_slot[1].write_select_reg`` (clock at 395.6 ps). The top's
 sign-off, on the tile's views, kept at least +2.1 ps on every hold path
-at FF. The views carry the derates on their input constraints
-(``flow/lib/abstract.tcl``), but ``write_timing_model`` writes the
-clock-to-output arcs without them, so the top sees a tile output about
-5% of its clock-to-output later than flat timing, about 11 ps at FF.
-Release 1.1's top kept a 20 ps margin at the boundary, which covered
-it; this flow removed that margin once the input side was derated. The
-mend is to derate the output arcs too, which changes the tile's views and
-so rebuilds the top from its floorplan; it was not made in this run, and
-the number of failing endpoints was not counted.
+at FF. This record first read the gap as the derates missing from the
+views' clock-to-output arcs; the trace in the run 35 section found two
+other causes, one in the views and one in the check itself.
 
 ``make handoff`` on this build (after commit 6c4e8ef, whose views' sanity
 bound let the top's views be written; the top's slow view had stopped on
 ``scan_en``, whose setup the derates move by 53 ps) wrote every file of
 both levels, the scan views included.
+
+Run 35, the release build
+-------------------------
+
+The flat-timing miss of run 34 had two causes, traced on run 34's
+databases with OpenSTA before this build.
+
+The views' output arcs. ``write_timing_model`` writes one arc from
+``clk`` to each output, taken from the latest path without derates. The
+top derates that arc by 5% each way, which is right for setup, but for
+hold it then takes 0.95 of the late path where flat timing takes 0.95 of
+the early one. The two differ even without derates, because the timer
+takes the low end of each pin's capacitance range (the kit's
+``rise_capacitance_range`` and ``fall_capacitance_range``) on the early
+path: on the tile alone at FF, at its 32 fF output load, ``srv_valid``
+falls 208.57 ps after ``clk`` on the early path and 217.81 ps on the late
+one (rising). Over the tile's 118 outputs with an arc the difference was
+7.6 to 13.7 ps at FF and 14.6 to 27.2 ps at SS. Liberty can give one arc
+only one table, and OpenSTA reads no ``min_delay_flag``, so commit bb0f1ff
+writes every clock-to-output arc twice, the second moved by the early
+path's difference at each edge (integration notes, Views). On run 34's top
+the new fast view reads the ``srv_valid`` path at -4.7 ps and the worst
+boundary path at -6.9 ps, against -5.5 and -7.9 ps flat; the new slow
+view reads the worst boundary hold at SS -5.4 ps
+(``u_status.drop_instance_reg[24]``), 5.0 ps below flat timing's -0.4 ps,
+so it errs on the safe side there.
+
+The check. ``scripts/flat_timing.tcl`` loaded the slow and fast corners
+in one session, and the top's own clock arrivals at FF then moved: the
+capture clock of the path above came at 395.6 ps, against 408.1 ps with
+the fast corner alone, which is also what the top's timing on views
+gives. It also read the constraints before the wires alone, so the port
+budgets' reference register was picked on arrivals without wires, which
+put ``gfe_data[59]``'s hold at SS at -54.2 ps where sign-off measured
++2.6 ps. The check now runs each corner in a session of its own and reads
+the constraints again after the wires (commits bb0f1ff and 3b0cac8), and
+it checks setup and hold at SS, TT and FF. On run 34's databases it
+fails at every corner, on the boundary alone:
+
+======== ================= ================= ==========================
+corner   setup, overall    hold, overall     worst hold endpoint
+======== ================= ================= ==========================
+SS       +30.1 ps          -0.4 ps           ``u_status.drop_instance_reg[24]``
+TT       +176.3 ps         -1.1 ps           ``u_status.drop_instance_reg[24]``
+FF       +233.1 ps         -7.9 ps           ``u_survivor.g_slot[5].g_entry[0].data_reg[49]``
+======== ================= ================= ==========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at commit bb0f1ff in run 34's
+build folder (06:07 to 10:34). The tile's stages up to its finish printed
+"inputs unchanged", its views ran again with the early arcs (118 on each
+view), and its sign-off gave run 34's figures::
+
+    SIGNOFF PASS ccu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top ran from its floorplan, since its floorplan reads the tile's
+views, with the routers at eight threads. The checkout moved to 3b0cac8
+at 06:27, while the top's flow ran; that commit changes only the flat
+check and the integration notes, so every flow stage ran on the content
+that it has at 3b0cac8, and the own checks ran at 3b0cac8. With the early
+arcs the clock stage found 629 hold endpoints (run 34: 481) and put in 760
+hold buffers (678), and the routed ECO 68 (152). The clean-up met pins
+without access point on two scan pins of the Hi-Z crossbar's response
+register, routed their nets again, and ended with 234 markers, which its
+three marker rounds left as they were. The route fix ran three rounds:
+
+====== ============== ============= ==================================
+round  slew buffers   hold buffers  what it found
+====== ============== ============= ==================================
+1      20             22            tile outputs over 30 fF, two
+                                    over their 32 fF limit, and
+                                    endpoints under 2 ps; its marker
+                                    rounds left no marker
+2      1              1             what round 1's routing had moved
+3      0              0             nothing
+====== ============== ============= ==================================
+
+No endpoint was taken twice. The top's sign-off, alone on the machine::
+
+    SIGNOFF PASS kratie_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=3965.2 ... power_mw=170.12 period_ns=1.25 setup_slack_ns=0.079323 hold_slack_ns=0.002079 ...
+
+Setup kept +79.3 ps at SS (``lch_credit`` into
+``u_survivor.credit_returned_reg``), hold +2.2 ps at SS (``gfe_data[0]``
+into the feeder), +4.7 ps at TT (tile 1's ``sts_err_instance[6]`` into
+``u_status.drop_instance_reg[22]``) and +2.1 ps at FF (a scan link in the
+feeder). The worst tile output carried 29.85 fF at SS against 32, the
+worst slew was 300.0 ps against 320, and the ``clocks`` check put the
+worst port register of ``clk`` 27.4 ps before the mean at SS
+(``u_axi.axi_araddr_reg[32]``), 19.9 ps at TT and 18.6 ps at FF. Power was
+170.1 mW, and the static drop 0.870% on ``VDD`` and 0.825% on ``VSS``.
+
+``make own-checks`` on the same build passed every check::
+
+    PASS scan_shift ccu_tile: 4 chains, 7897 flops, longest 1975; each stream out after exactly its chain's length
+    PASS scan_shift kratie_ccu: 36 chains, 68615 flops, longest 1975; each stream out after exactly its chain's length
+    PASS reset_check rtl: 7 control outputs known from clk cycle 23 of the power-on reset and in all 776 cycles after it
+    PASS reset_check netlist: 7 control outputs known from clk cycle 23 of the power-on reset and in all 776 cycles after it
+    PASS flat_timing at slow: 0 slew and 0 capacitance misses; setup WNS +30.1 ps, +262.5 ps across tiles; hold WNS +8.5 ps, +8.5 ps across tiles; clk skew 85.5 ps, insertion 602 and 613 ps top and tile
+    PASS flat_timing at typical: 0 slew and 0 capacitance misses; setup WNS +176.0 ps, +485.6 ps across tiles; hold WNS +6.5 ps, +6.9 ps across tiles; clk skew 60.2 ps, insertion 467 and 476 ps top and tile
+    PASS flat_timing at fast: 0 slew and 0 capacitance misses; setup WNS +232.7 ps, +614.3 ps across tiles; hold WNS +1.2 ps, +1.2 ps across tiles; clk skew 48.4 ps, insertion 340 and 347 ps top and tile
+    PASS ir_sum: worst rail VDD drops 1.034% of the supply over both levels (at most 3%)
+    PASS regfile_report: 7293 cells of the register file in each tile, box 53.51 x 66.42 um, placed in all 8 tiles
+    PASS vt_mix ccu_tile: SLVT 0.34% of 58033 cells, utilization 54.1%
+    PASS vt_mix kratie_ccu: SLVT 1.22% of 25848 cells, utilization 52.3%, widest channel 10.04 um
+
+The worst flat hold at FF runs from tile 5's
+``u_compact.srv_data_reg[35]`` into
+``u_survivor.g_slot[5].g_entry[0].data_reg[35]``; the top's sign-off, on
+the views, put no boundary path under +2.1 ps at FF, so the fast view
+still reads about 1 ps optimistic there, as on run 34. The clk skew in
+these lines spans both levels' flops, which the top's spread target does
+not count.
+
+``make clock-figures`` on the final database: ``clk`` at the top's flops
+555.9 to 634.2 ps at SS (spread 78.2 ps, mean 602.3 ps), 1,718 clock
+buffers (857 balance pads, 15 from the routed clock ECO), 857 hold buffers
+(3.3% of 25,848 cells: clock stage 760, routed ECO 68, clean-up 6, route
+fix 23), 24 of which end only on scan inputs.
+
+=============================== =========== =========== ==============
+figure                          run 34      run 35      target
+=============================== =========== =========== ==============
+``clk`` spread at the flops, SS 75.0 ps     78.2 ps     at most 80 ps
+``clk`` mean insertion, SS      618.6 ps    602.3 ps    below 694 ps
+worst port register, SS         24.5 ps     27.4 ps     within 30 ps
+hold buffers, top               882, 3.4%   857, 3.3%   at most 10%
+hold buffers, tile              407, 0.7%   407, 0.7%   at most 3%
+power, top                      170.1 mW    170.1 mW    below 174.9 mW
+flat hold at FF, across tiles   -7.9 ps     +1.2 ps     met
+=============================== =========== =========== ==============
+
+``make handoff`` on this build wrote every file of both levels, the scan
+views included (a first attempt, started while the flat checks were still
+writing their logs, stopped on a missing result line; it was run again
+after them). ``signoff run --release`` on the tile, on its own output
+folder, gave::
+
+    SIGNOFF PASS ccu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's ``signoff run --release`` was stopped by the kernel for memory
+at its 11th minute, while the own checks and the clock figures ran beside
+it, and was started again alone.

@@ -162,6 +162,17 @@ again before the commit named.
                                                                                          registers within 24.5 ps; 882
                                                                                          hold buffers (3.4%);
                                                                                          170.1 mW
+35  ccu_tile   bb0f1ff   run 32's       +25.3     0        +12.2 / +5.0  0        0     SIGNOFF PASS (27; 28 with
+                         stages, new                                                     --release); run 32's figures;
+                         views, sign-                                                    views with early output arcs
+                         off
+35  kratie_ccu bb0f1ff   floorplan to   +79.3     0        +2.2 / +2.1   0        0     SIGNOFF PASS (29); flat
+                         GDS, sign-off                                                   timing passes at SS, TT and
+                                                                                         FF (hold +1.2 ps FF across
+                                                                                         tiles); flops 555.9 to 634.2
+                                                                                         ps at SS, port registers
+                                                                                         within 27.4 ps; 857 hold
+                                                                                         buffers (3.3%); 170.1 mW
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -173,7 +184,7 @@ pin limits and a full clean rebuild (runs 21 and 22), output buffers at
 the tile pins and the release build (run 23), the third reserve cut and
 the frozen outline (runs 24 and 25), the route fix's capacitance bound and
 the clean sign-off (run 26), hold buffers and the top's clock tree (runs 27
-to 32), the builds of release 1.2 (runs 32 and 34) and its route fix in
+to 32), the builds of release 1.2 (runs 32, 34 and 35) and its route fix in
 rounds (run 33).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder

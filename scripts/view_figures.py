@@ -64,7 +64,7 @@ def read_view(path):
                     timing["related"] = text.split(":")[1].strip(' ;"')
                 elif text.startswith("timing_type :"):
                     timing["type"] = text.split(":")[1].strip(" ;")
-                elif text.startswith("timing_sense :"):
+                elif text.startswith("timing_sense :") or text.startswith("when :"):
                     pass
                 else:
                     match = re.match(r"(\w+)\((\w+)\)\s*\{", text)

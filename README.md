@@ -9,50 +9,58 @@ once and placed eight times, and the top `kratie_ccu` with ten SRAMs.
 
 ![kratie_ccu after routing](runs/kratie_ccu_final.png)
 
-The picture is the routed top of run 34 (M4 to M7 and the
+The picture is the routed top of run 35 (M4 to M7 and the
 outlines, made with `flow/lib/image.py` from its final DEF): the eight tiles under their M7
 straps, the spine with the staging SRAMs on the west and the Hi-Z SRAMs on
 the east, and the launcher and front-end buses in the centre channels.
-`runs/ccu_tile_final.png` shows the routed tile of the same run (M5 and M6).
+`runs/ccu_tile_final.png` shows the routed tile (M5 and M6), whose database
+runs 32, 34 and 35 share.
 
-## Release 1.2, not made
+## Release 1.2
 
-Release 1.2 is not made; release 1.1 below stays the signed-off build.
-Run 34 (`runs/release-1.2.rst`), `make signoff SIGNOFF_FLAGS=--record` at
-commit e929ce0, gives **SIGNOFF PASS** at both levels (the tile with 27
-checks, the top with 29) and meets every clock, hold-buffer and power
-target of this release, but the own flat-timing check fails: hold at FF
-misses by 9.0 ps across the tile boundary (tile 1's
-`u_compact.srv_valid_reg` into `u_survivor.g_slot[1].write_select_reg`),
-where the top's sign-off on the tile's views kept at least +2.1 ps on
-every path. The tile's views carry the timing derates on their input
-constraints but not on their clock-to-output arcs, so, by our reading of
-the path, the top times a tile output about 5% of its clock-to-output
-later than flat timing does (the gap here is at least 11 ps; the arcs were
-not compared one by one), and release 1.1's 20 ps boundary margin, which
-covered that, is gone. The
-mend, derated output arcs in the views, changes the tile's views and so
-rebuilds the top; it has not been made. `make handoff` wrote every view
-on this build, the top's scan views included. Against release 1.1 (run
-26), on the same RTL, netlists and outline:
+Release 1.2 is the build of run 35 (`runs/release-1.2.rst`), one `make
+signoff SIGNOFF_FLAGS=--record` at commit bb0f1ff in run 34's build
+folder: the tile's stages up to its finish were unchanged, and the flow ran
+again from the tile's views and the top's floorplan. The own checks ran
+at 3b0cac8, which changes only the flat-timing check and documents. The
+build gives **SIGNOFF PASS** on the tile (27 checks) and on the top (29
+checks), the top's sign-off alone on the machine, and every own check
+passed, flat timing at SS, TT and FF included. `signoff run --release` on
+the same build gave SIGNOFF PASS on the tile (28 checks); on the top it
+was stopped by the kernel for memory, with the own checks running beside
+it, and started again alone. `make handoff` wrote every view of both
+levels, the scan views included. The flow files of every later commit up
+to the release commit equal 3b0cac8's, so a clean `make signoff` at
+either rebuilds it.
 
-| figure | `ccu_tile`, run 26 | `ccu_tile`, run 34 | `kratie_ccu`, run 26 | `kratie_ccu`, run 34 |
+Run 34, the build before, passed sign-off at both levels but failed flat
+timing at FF by 7.9 ps across the tile boundary. The tile's views gave
+each output one clock-to-output arc, from the late path, and the top read
+hold from it; the views now carry a second arc from the early path
+(integration notes, Views), and the top mends the boundary paths that
+need it. Against release 1.1 (run 26), on the same RTL, netlists and
+outline:
+
+| figure | `ccu_tile`, run 26 | `ccu_tile`, run 35 | `kratie_ccu`, run 26 | `kratie_ccu`, run 35 |
 |---|---|---|---|---|
-| setup at SS (sign-off) | +17.6 ps | +25.3 ps | +74.6 ps | +76.2 ps |
-| hold at SS / FF (sign-off) | +15.7 / +6.2 ps | +12.2 / +5.0 ps | +14.3 / +13.4 ps | +2.6 / +2.1 ps |
-| hold buffers | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 882, 3.4% of 25,870 cells |
-| `clk` spread at the flops (SS) | 39.8 ps | 57.2 ps | 205.0 ps | 75.0 ps |
-| `clk` mean insertion (SS) | 287.4 ps | 286.6 ps | 694.0 ps | 618.6 ps |
-| worst port register from the mean (SS) | 16.2 ps | 17.4 ps | 47.2 ps | 24.5 ps |
+| setup at SS (sign-off) | +17.6 ps | +25.3 ps | +74.6 ps | +79.3 ps |
+| hold at SS / FF (sign-off) | +15.7 / +6.2 ps | +12.2 / +5.0 ps | +14.3 / +13.4 ps | +2.2 / +2.1 ps |
+| hold buffers | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 857, 3.3% of 25,848 cells |
+| `clk` spread at the flops (SS) | 39.8 ps | 57.2 ps | 205.0 ps | 78.2 ps |
+| `clk` mean insertion (SS) | 287.4 ps | 286.6 ps | 694.0 ps | 602.3 ps |
+| worst port register from the mean (SS) | 16.2 ps | 17.4 ps | 47.2 ps | 27.4 ps |
 | power at sign-off | 12.6 mW | 12.33 mW | 174.9 mW | 170.1 mW |
 
-Met on run 34: the top's spread at most 80 ps, its port registers within
-30 ps of the mean and its mean insertion under 694 ps; hold buffers at most
-3% of the tile's cells and 10% of the top's; lower power at both levels;
-SIGNOFF PASS at both levels; every own check but flat timing. Not met:
-flat timing (hold -9.0 ps at FF across tiles). The top's figures for hold
-buffers, spread and mean come from `make clock-figures` on the final
-database, and the port registers from sign-off's clock arrivals.
+Met on run 35, every target of this release: the top's spread at most 80
+ps, its port registers within 30 ps of the mean and its mean insertion
+under 694 ps; hold buffers at most 3% of the tile's cells and 10% of the
+top's; lower power at both levels; SIGNOFF PASS at both levels and every
+own check. The top's figures for hold buffers, spread and mean come from
+`make clock-figures` on the final database, the port registers from
+sign-off's clock arrivals. Flat timing across both levels keeps +8.5,
++6.9 and +1.2 ps of hold across the tiles' pins at SS, TT and FF (run 26's
+check, with both corners in one session and hold at FF alone, read +2.6
+ps).
 
 ## Release 1.1
 
@@ -88,22 +96,21 @@ other items below.
 
 ## Targets and measured results
 
-Every figure is from run 34 of `runs/runs.rst`, the latest build (release
-1.2 is not made, since flat timing fails):
-`make signoff SIGNOFF_FLAGS=--record` at commit e929ce0, which ran
+Every figure is from run 35 of `runs/runs.rst`, the build of release 1.2:
+`make signoff SIGNOFF_FLAGS=--record` at commit bb0f1ff, which ran
 `signoff run` on each level (both SIGNOFF PASS) and then `make own-checks`
-on the same build, except where a row names another source. The RTL,
+on the same build at 3b0cac8, except where a row names another source. The RTL,
 benches, synthesized netlists and outline are release 1.1's, so rows that
 rest on them alone (bench figures, size, coverage, mutants) repeat run 26's
-figures, which run 34's sign-off gave again.
+figures, which run 35's sign-off gave again.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.25 ns at SS 0.63 V 100 C | setup +25.3 ps; passes in func and shift | tile sign-off `slack` |
 | hold, tile (SS, FF) | met | +12.2 / +5.0 ps | tile sign-off `slack` |
-| core clock, top | 1.25 ns | setup +76.2 ps at SS | top sign-off `slack` |
-| hold, top (SS, FF) | met | +2.6 / +2.1 ps | top sign-off `slack` |
-| flat timing, both levels | met, with the cells' slew and capacitance limits | setup +30.1 ps, +269.8 ps across tiles; hold -9.0 ps at FF across tiles (tile 1's `srv_valid` into the survivor), so the check **fails**; 0 slew and 0 capacitance misses (release 1.1, run 26: hold +2.6 ps, passed) | `make flat-timing` |
+| core clock, top | 1.25 ns | setup +79.3 ps at SS | top sign-off `slack` |
+| hold, top (SS, FF) | met | +2.2 / +2.1 ps (TT +4.7 ps) | top sign-off `slack` |
+| flat timing, both levels | met at SS, TT and FF, with the cells' slew and capacitance limits | setup +30.1 ps at SS (+262.5 ps across tiles); hold +8.5, +6.5 and +1.2 ps at SS, TT and FF (across tiles +8.5, +6.9 and +1.2 ps); 0 slew and 0 capacitance misses at each corner | `make flat-timing` |
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
 | same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
@@ -113,10 +120,10 @@ figures, which run 34's sign-off gave again.
 | tile aspect ratio | at most 1.5 | 1.10 (125.176 x 137.110 um) | tile sign-off `placement` |
 | outline | tile 17,100 to 17,200 um2, top 293,000 to 293,800 um2 | 17,163 and 293,395 um2 (top 535.032 x 548.370 um), the frozen outline | sign-off `goals` |
 | channels between tiles | at most 12 um | 10.04 um | `make vt-mix` |
-| SLVT share | at most 32% | tile 0.34%, top 1.18% | `make vt-mix` |
+| SLVT share | at most 32% | tile 0.34%, top 1.22% | `make vt-mix` |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, 0 markers | sign-off `routing` |
-| slew, capacitance | Liberty limits, and the views' pin limits | tile: worst slew 301.3 ps against 320; top: worst slew 269.2 ps, worst tile output load 29.84 fF at SS and 30.06 fF at FF against the views' 32 fF | sign-off `electrical` |
-| port registers | budgets counted from the mean (plan: within 30 ps) | tile 17.4 ps; top 24.5 ps before the mean at SS (`u_axi.axi_araddr_reg[23]`), against sign-off's 62.5 ps | sign-off `clocks` |
+| slew, capacitance | Liberty limits, and the views' pin limits | tile: worst slew 301.3 ps against 320; top: worst slew 300.0 ps at SS (`u_feeder.arrival_fields_reg[53]/D`), worst tile output load 29.85 fF at SS and 29.96 fF at FF against the views' 32 fF | sign-off `electrical` |
+| port registers | budgets counted from the mean (plan: within 30 ps) | tile 17.4 ps; top 27.4 ps before the mean at SS (`u_axi.axi_araddr_reg[32]`), 19.9 ps at TT and 18.6 ps at FF, against sign-off's 62.5 ps | sign-off `clocks` |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.164% (VDD), 0.185% (VSS); top 0.870% (VDD), 0.825% (VSS); sum over both levels 1.034% (VDD) | sign-off `ir`, `make ir-sum` |
 | power | none set | tile 12.33 mW; top 170.1 mW with tiles (release 1.1: 12.6 and 174.9 mW) | sign-off `power` |
 | DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182, top 594 of 2,970; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
@@ -132,26 +139,26 @@ extracted wires and sign-off's functional constraints, and takes the hold
 buffers of each stage from that stage's database. Insertion runs from the
 level's `clk` port to its flops' clock pins; the tile is timed alone, with
 the `BUFx2` driving cell that its constraints give every input. Run 26 is
-release 1.1 and run 34 the latest build (`runs/release-1.2.rst`).
+release 1.1 and run 35 release 1.2 (`runs/release-1.2.rst`).
 
-| figure, SS | `ccu_tile`, run 26 | `ccu_tile`, runs 32 and 34 | `kratie_ccu`, run 26 | `kratie_ccu`, run 34 |
+| figure, SS | `ccu_tile`, run 26 | `ccu_tile`, runs 32 to 35 | `kratie_ccu`, run 26 | `kratie_ccu`, run 35 |
 |---|---|---|---|---|
-| `clk` insertion at the flops | 267.4 to 307.3 ps, mean 287.4 ps | 252.6 to 309.9 ps, mean 286.6 ps | 638.2 to 843.2 ps, mean 694.0 ps | 581.9 to 656.8 ps, mean 618.6 ps |
-| spread, max minus min | 39.8 ps | 57.2 ps | 205.0 ps | 75.0 ps |
-| buffers on the clock nets | 1,332 | 1,330 | 2,581, of them 1,666 balance pads | 1,719, of them 857 balance pads and 16 from the routed clock ECO |
-| hold buffers, clock stage | 6,123 | 351 | 15,148 | 678 |
+| `clk` insertion at the flops | 267.4 to 307.3 ps, mean 287.4 ps | 252.6 to 309.9 ps, mean 286.6 ps | 638.2 to 843.2 ps, mean 694.0 ps | 555.9 to 634.2 ps, mean 602.3 ps |
+| spread, max minus min | 39.8 ps | 57.2 ps | 205.0 ps | 78.2 ps |
+| buffers on the clock nets | 1,332 | 1,330 | 2,581, of them 1,666 balance pads | 1,718, of them 857 balance pads and 15 from the routed clock ECO |
+| hold buffers, clock stage | 6,123 | 351 | 15,148 | 760 |
 | hold buffers, global route | 118 | 12 | not repaired there | not repaired there |
-| hold buffers, routed ECO | 2 | 44 | 1,981 | 152 |
-| hold buffers, route clean-up | 0 | 0 | 101 | 5 |
-| hold buffers, route fix | no such stage | no such stage | 3 | 47, in three rounds |
-| hold buffers in all | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 882, 3.4% of 25,870 cells |
-| hold buffers ending only on scan inputs | 5,004 | 24 | 7,479 | 23 |
-| worst port register from the mean (sign-off, SS) | 16.2 ps | 17.4 ps | 47.2 ps | 24.5 ps |
+| hold buffers, routed ECO | 2 | 44 | 1,981 | 68 |
+| hold buffers, route clean-up | 0 | 0 | 101 | 6 |
+| hold buffers, route fix | no such stage | no such stage | 3 | 23, in two rounds (a third found nothing) |
+| hold buffers in all | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 857, 3.3% of 25,848 cells |
+| hold buffers ending only on scan inputs | 5,004 | 24 | 7,479 | 24 |
+| worst port register from the mean (sign-off, SS) | 16.2 ps | 17.4 ps | 47.2 ps | 27.4 ps |
 
-The run 34 columns are `make clock-figures` on each level's final
+The run 35 columns are `make clock-figures` on each level's final
 database with its own extraction; the tile's stages are those of run 32,
-whose figures it repeats. Cells are standard cells without fill, taps and
-decap. The flow of run 34 differs from release 1.1 in these ways,
+whose figures runs 34 and 35 repeat. Cells are standard cells without fill, taps and
+decap. The flow of run 35 differs from release 1.1 in these ways,
 each followed with its figures in `runs/hold-buffers.rst` and
 `runs/release-1.2.rst`:
 
@@ -166,7 +173,9 @@ each followed with its figures in `runs/hold-buffers.rst` and
   the uncertainty alone up to its clean-up, and its route fix to 2 ps over
   it (the drift of run 32's fix). The views carry the timing derates on their input
   constraints, which `write_timing_model` leaves out (5.1 to 10.8 ps of
-  hold at FF), so the top no longer covers the tile boundary by a margin.
+  hold at FF), and an early copy of each clock-to-output arc beside the
+  late one that the tool writes (7.6 to 13.7 ps earlier at FF), so the
+  top no longer covers the tile boundary by a margin.
   Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67).
 - The top's groups are padded to the 95th percentile of their arrivals (or
   the tiles' flops, whichever is later), not to the latest group; late
@@ -237,34 +246,34 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   them before the reserve cut, with at most two instances. Of the reserve
   cut's figures, 9 is searched and 15 and 12 are measured by the occupancy
   model's check.
-- In run 34 the top's route clean-up met a pin without access point
-  (DRT-1231) on the same scan-enable pin as in run 32
-  (`u_node_xbar.response_data_reg[979]/SE`), routed its net again, and left
-  82 markers beside the tiles' pin edges: its three marker rounds each
-  gave the same 82, so two of them (about 20 minutes) were spent for
+- The top's route clean-up leaves markers that its own rounds do not
+  clear: in run 35 it met pins without access point (DRT-1231) on two
+  scan pins of the Hi-Z crossbar's response register
+  (`u_node_xbar.response_data_reg[727]/SE` and `[730]/SI`), routed their
+  nets again, and ended its first route with 234 markers beside the tiles'
+  pin edges; each of its three marker rounds routed the same 89 nets again
+  and gave the same 234 (run 34: 82), so about 30 minutes were spent for
   nothing. The route fix's first round, whose marker rounds also take the
   neighbouring cells' nets, ended with none.
-- The route fix takes a tile input twice as a hold endpoint, since the
-  tile's view gives its inputs setup and hold checks and
-  `all_registers -data_pins` names them besides the block-pin list; in run
-  34 its third round put two buffers in front of
-  `g_tile[4].u_tile/nrs_data[89]`. Sign-off passed on it. The fix is
-  committed after run 34 and has not been run.
-- Flat timing fails on run 34: hold -9.0 ps at FF across the tile
-  boundary (tile 1's `u_compact.srv_valid_reg` into
-  `u_survivor.g_slot[1].write_select_reg`), where the top's sign-off on
-  the tile's views kept +2.1 ps. The views' clock-to-output arcs carry no
-  timing derate, unlike their input constraints, so the top times tile
-  outputs about 11 ps late at FF; how many endpoints miss was not counted.
-  The mend (derated output arcs) rebuilds the top and has not been made,
-  so release 1.2 is not made.
+- The views' early clock-to-output arcs are moved by the difference
+  measured at the tile's 32 fF output load, and the top's loads are 1 to
+  30 fF. On run 34's top this left the fast view within 1.0 ps of flat
+  timing on the boundary's worst paths, optimistic, and the slow view 5.0
+  ps pessimistic (`runs/release-1.2.rst`, run 35). The flat check, which
+  reads the tiles' netlists, covers the first.
+- The top's views of run 35 give `clk` a `max_clock_tree_path` below its
+  `min_clock_tree_path` at SS and TT (329.0 against 449.5 ps at SS): the
+  latest sink is a tile flop, and `write_timing_model` gives for it the
+  arrival at the tile's clock pin without the tile's own insertion. The
+  integration notes give the flat figures to balance against instead; the
+  views' arcs are not corrected.
 - The route fix's third round is the last, and nothing checks its own
   routing before the final extraction; sign-off does.
 - The tile's rtl check rests 51 of 23,425 compare points on its random runs
   (run 26), since synthesis restructured the second edge unit's numerators
   (`[[retimed]]` in `signoff/ccu_tile.toml`).
 - Every hold margin of the top's routed stages up to the clean-up is zero
-  over the uncertainty; run 34's top sign-off kept +2.6 ps at SS and +2.1
+  over the uncertainty; run 35's top sign-off kept +2.2 ps at SS and +2.1
   ps at FF, the route fix's 2 ps bound.
 - The SRAM models are typical only, so every figure that rests on them
   (SRAM paths, macro power, IR drop) is an estimate; the IR analysis feeds
@@ -288,7 +297,7 @@ one failed.
 `make signoff` builds both levels to GDS (`make finish-top` and
 `make abstract-tile` for the tile's views), runs `signoff` on each, and runs
 the project's own checks (`make own-checks`): scan shift through every chain,
-the four-state reset check in Icarus, flat timing across both levels, the
+the four-state reset check in Icarus, flat timing across both levels at SS, TT and FF, the
 summed IR drop, the register-file report, and the threshold mix with
 utilization and channels. `make handoff` writes the hand-off views of
 both levels (GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC
