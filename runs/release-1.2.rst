@@ -372,4 +372,9 @@ folder, gave::
 
 The top's ``signoff run --release`` was stopped by the kernel for memory
 at its 11th minute, while the own checks and the clock figures ran beside
-it, and was started again alone.
+it, and was started again alone (10:40 to 11:24)::
+
+    SIGNOFF PASS kratie_ccu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``record`` check passed against the figures that run 35's
+``--record`` had written (18 of 18), and its ``lock`` check passed.

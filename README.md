@@ -26,12 +26,13 @@ at 3b0cac8, which changes only the flat-timing check and documents. The
 build gives **SIGNOFF PASS** on the tile (27 checks) and on the top (29
 checks), the top's sign-off alone on the machine, and every own check
 passed, flat timing at SS, TT and FF included. `signoff run --release` on
-the same build gave SIGNOFF PASS on the tile (28 checks); on the top it
-was stopped by the kernel for memory, with the own checks running beside
-it, and started again alone. `make handoff` wrote every view of both
-levels, the scan views included. The flow files of every later commit up
-to the release commit equal 3b0cac8's, so a clean `make signoff` at
-either rebuilds it.
+the same build gave SIGNOFF PASS on the tile (28 checks) and on the top
+(30 checks; a first attempt, with the own checks running beside it, was
+stopped by the kernel for memory). `make handoff` wrote every view of both
+levels, the scan views included. Release 1.2 is commit abf51a1. Commits
+after 3b0cac8 up to it, and after it, change only documents, run records,
+the layout picture and `scripts/view_figures.py`, so a clean `make
+signoff` at 3b0cac8 or abf51a1 rebuilds it.
 
 Run 34, the build before, passed sign-off at both levels but failed flat
 timing at FF by 7.9 ps across the tile boundary. The tile's views gave
