@@ -1,13 +1,14 @@
 // AXI4 read master that fills the node staging buffer.
 // A load is split into INCR bursts of up to 16 beats that stay inside a 4 KB
 // page, with up to four bursts open, and each beat waits in one register
-// until neither of its two staging banks is read by a tile. The AR flops, the
-// count of open bursts and the beat register are cleared only at power-on,
-// because after a core reset alone we must still take every beat of the
-// bursts already sent, with axi_rready high, before the core may restart.
+// until neither of its two staging banks is read by a tile. The count of open
+// bursts is cleared only at the end of a power-on, because after a core reset
+// alone we must still take every beat of the bursts already taken by the
+// fabric, with axi_rready high, before the core may restart.
 module ccu_axi_rd (
   input  logic         clk,
-  input  logic         power_on_rst_n,
+  input  logic         power_on,
+  input  logic         both_in_reset,
   input  logic         core_rst_n,
   input  logic         scan_en,
 
@@ -51,6 +52,7 @@ module ccu_axi_rd (
   logic [4:0]   page_cap;
   logic [2:0]   bursts_open;
   logic         burst_send;
+  logic         burst_taken;
   logic         ar_clk;
 
   logic         beat_valid;
@@ -116,7 +118,7 @@ module ccu_axi_rd (
   // axi_arready passes one gate into the ARVALID flop, because AXI forbids
   // holding ARVALID for a cycle after its handshake.
   always_ff @(posedge clk) begin
-    if (!power_on_rst_n) begin
+    if (power_on | both_in_reset) begin
       axi_arvalid <= 1'b0;
     end else begin
       axi_arvalid <= burst_send | (axi_arvalid & !axi_arready);
@@ -135,12 +137,17 @@ module ccu_axi_rd (
     axi_arlen  <= 4'(burst_beats - 5'd1);
   end
 
-  // Open bursts
+  // Open bursts, counted from the AR handshake, since a request withdrawn
+  // in reset brings no beats
+  assign burst_taken = axi_arvalid & axi_arready;
+
   always_ff @(posedge clk) begin
-    if (!power_on_rst_n) begin
+    if (power_on) begin
       bursts_open <= 3'd0;
-    end else begin
-      bursts_open <= bursts_open + {2'b0, burst_send} - {2'b0, consume & beat_last};
+    end else if (burst_taken & !(consume & beat_last) & (bursts_open != 3'd7)) begin
+      bursts_open <= bursts_open + 3'd1;
+    end else if (!burst_taken & consume & beat_last & (bursts_open != 3'd0)) begin
+      bursts_open <= bursts_open - 3'd1;
     end
   end
 
@@ -149,17 +156,14 @@ module ccu_axi_rd (
   assign consume   = beat_valid & (drain | !beat_good | fill_grant);
   assign last_beat = busy & consume & (write_left == 9'd1);
 
+  // No reset here: in any reset the core is held, so axi_rready is high and
+  // the fabric's RVALID, low in a power-on, clears the beat register.
   always_ff @(posedge clk) begin
-    if (!power_on_rst_n) begin
-      axi_rready <= 1'b0;
+    axi_rready <= drain | (!axi_rready & (!beat_valid | consume));
+    if (axi_rready) begin
+      beat_valid <= axi_rvalid;
+    end else if (consume) begin
       beat_valid <= 1'b0;
-    end else begin
-      axi_rready <= drain | (!axi_rready & (!beat_valid | consume));
-      if (axi_rready) begin
-        beat_valid <= axi_rvalid;
-      end else if (consume) begin
-        beat_valid <= 1'b0;
-      end
     end
   end
 

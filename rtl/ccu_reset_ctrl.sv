@@ -1,17 +1,31 @@
-// Core, power-on and tile resets in the clk domain
+// Core, power-on and tile resets in the clk domain.
+// We tell a power-on from two overlapping resets by their ends: both
+// synchronized requests rise within WINDOW cycles of each other. Their starts
+// can't decide it, because no flop holds a known value before the first reset.
+// The core leaves reset once that window has passed and every burst sent
+// before the reset has returned.
 module ccu_reset_ctrl (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       presetn,
   input  logic       axi_drained,
-  output logic       power_on_rst_n,
+  output logic       power_on,
+  output logic       both_in_reset,
   output logic       core_rst_n,
   output logic [7:0] tile_rst_n
 );
 
-  logic core_request_n;
-  logic apb_request_n;
-  logic tile_stage_n;
+  localparam int WINDOW = 6;
+  localparam int SETTLE = WINDOW + 3;
+  localparam int BOTH_LOW = 16;
+
+  logic                core_request_n;
+  logic                apb_request_n;
+  logic [SETTLE-1:0]   core_low_history;
+  logic [WINDOW-1:0]   apb_low_history;
+  logic [BOTH_LOW-1:0] both_low_history;
+  logic                core_settled;
+  logic                tile_stage_n;
 
   // Reset synchronizers
   ccu_sync u_core_sync (
@@ -28,15 +42,30 @@ module ccu_reset_ctrl (
     .data_out (apb_request_n)
   );
 
-  // Power-on needs both resets at once
+  // Requests of the last cycles, newest in bit 0
   always_ff @(posedge clk) begin
-    power_on_rst_n <= core_request_n | apb_request_n;
+    core_low_history <= {core_low_history[SETTLE-2:0], !core_request_n};
+    apb_low_history  <= {apb_low_history[WINDOW-2:0], !apb_request_n};
+    both_low_history <= {both_low_history[BOTH_LOW-2:0], !core_request_n & !apb_request_n};
   end
 
-  // We hold the core in reset after rst_n rises until every burst sent
-  // before the reset has returned, so that no stale beat reaches a new load.
+  // Power-on end
   always_ff @(posedge clk) begin
-    core_rst_n <= core_request_n & (core_rst_n | axi_drained);
+    power_on <= core_request_n & apb_request_n & (|core_low_history[WINDOW-1:0]) & (|apb_low_history);
+  end
+
+  // AXI needs ARVALID low while the fabric is in reset, and until both
+  // resets end we can't tell a power-on from an overlap. So a request still
+  // waiting after 16 cycles of both resets is withdrawn.
+  always_ff @(posedge clk) begin
+    both_in_reset <= &both_low_history;
+  end
+
+  // Core reset
+  assign core_settled = core_request_n & !(|core_low_history);
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_settled & (core_rst_n | axi_drained);
   end
 
   // Tile pipeline

@@ -7,7 +7,7 @@
 module ccu_survivor (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             power_on_rst_n,
+  input  logic             power_on,
   input  logic             scan_en,
 
   input  logic [7:0]       record_valid,
@@ -274,10 +274,12 @@ module ccu_survivor (
   assign beat_spent = rst_n & (|read_tag);
 
   always_ff @(posedge clk) begin
-    if (!power_on_rst_n) begin
+    if (power_on) begin
       launcher_credits <= 4'd8;
-    end else begin
-      launcher_credits <= launcher_credits + {3'd0, credit_returned} - {3'd0, beat_spent};
+    end else if (credit_returned & !beat_spent & (launcher_credits != 4'd15)) begin
+      launcher_credits <= launcher_credits + 4'd1;
+    end else if (!credit_returned & beat_spent & (launcher_credits != 4'd0)) begin
+      launcher_credits <= launcher_credits - 4'd1;
     end
   end
 

@@ -51,7 +51,8 @@ module kratie_ccu (
 );
 
   // Resets
-  logic              power_on_rst_n;
+  logic              power_on;
+  logic              both_in_reset;
   logic              core_rst_n;
   logic [7:0]        tile_rst_n;
   logic              axi_drained;
@@ -164,7 +165,8 @@ module kratie_ccu (
     .rst_n          (rst_n),
     .presetn        (presetn),
     .axi_drained    (axi_drained),
-    .power_on_rst_n (power_on_rst_n),
+    .power_on       (power_on),
+    .both_in_reset  (both_in_reset),
     .core_rst_n     (core_rst_n),
     .tile_rst_n     (tile_rst_n)
   );
@@ -198,7 +200,8 @@ module kratie_ccu (
   // L2 reads
   ccu_axi_rd u_axi (
     .clk                  (clk),
-    .power_on_rst_n       (power_on_rst_n),
+    .power_on             (power_on),
+    .both_in_reset        (both_in_reset),
     .core_rst_n           (core_rst_n),
     .scan_en              (scan_en),
     .load_start           (load_start),
@@ -300,7 +303,7 @@ module kratie_ccu (
   ccu_survivor u_survivor (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .power_on_rst_n   (power_on_rst_n),
+    .power_on         (power_on),
     .scan_en          (scan_en),
     .record_valid     (srv_valid),
     .record_data      (srv_data),
