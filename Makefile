@@ -218,7 +218,7 @@ HANDOFF_FILES = final.gds final.spef views/$(1).v views/$(1).lef \
 	$(foreach corner,slow typical fast,views/$(1)_$(corner).lib) $(foreach mode,func shift,views/$(1)_$(mode).sdc) \
 	views/$(1)_scan.def views/$(1)_scan_chains.txt
 OWN_CHECK_LOGS := scan_shift_tile scan_shift_top reset_rtl reset_netlist flat_timing_slow flat_timing_typical flat_timing_fast ir_sum regfile_report \
-	vt_mix_ccu_tile vt_mix_kratie_ccu
+	vt_mix_ccu_tile vt_mix_kratie_ccu check_floorplan_ccu_tile check_floorplan_kratie_ccu
 
 handoff: abstract-tile abstract-top scan-chains-tile scan-chains-top
 	$(call HANDOFF_SDC,ccu_tile)
@@ -270,9 +270,12 @@ early-top: synth-top
 # The top's database comes from place-top, which CI leaves out.
 CHECK_LEVELS := ccu_tile kratie_ccu
 check-floorplan: place-tile
-	@for level in $(CHECK_LEVELS); do \
-	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl | tee build/$$level/check_floorplan.log | grep -E '^(ok|FAIL)|failed' || exit 1; \
-	done
+	@mkdir -p build/checks
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/checks/check_floorplan_$$level.log | grep -E '^(ok|FAIL|PASS)' || status=1; \
+	done; \
+	exit $$status
 
 # CI runs the model check, both levels' bench checks and the tile flow side
 # by side. The two signoff runs share the cores, most of them for the top's
@@ -326,9 +329,11 @@ regfile-report:
 
 vt-mix:
 	mkdir -p build/checks
+	status=0; \
 	for level in ccu_tile kratie_ccu; do \
-	  LEVEL=$$level $(OPENROAD) -threads 2 scripts/vt_mix.tcl 2>&1 | tee build/checks/vt_mix_$$level.log | grep -E '^(PASS|FAIL)'; \
-	done
+	  LEVEL=$$level $(OPENROAD) -threads 2 scripts/vt_mix.tcl 2>&1 | tee build/checks/vt_mix_$$level.log | grep -E '^(PASS|FAIL)' || status=1; \
+	done; \
+	exit $$status
 
 # Clock insertion, clock buffers and hold buffers of each routed level at
 # SS, with the hold buffers of each stage from its log. Not a sign-off check.
@@ -349,7 +354,7 @@ clock-figures:
 # Every own check runs, and the target fails if any one failed.
 own-checks:
 	status=0; \
-	for check in scan-shift reset-check flat-timing ir-sum regfile-report vt-mix; do \
+	for check in scan-shift reset-check flat-timing ir-sum regfile-report vt-mix check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

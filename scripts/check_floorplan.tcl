@@ -338,7 +338,8 @@ foreach inst [$block getInsts] {
 verdict chains [expr {[llength $chain_faults] == 0}] \
   "$scan_flops scan flops, chain lengths $lengths [lrange $chain_faults 0 3]"
 
-puts "$database: $failures failed"
 if {$failures} {
+  puts "FAIL check_floorplan $design: $failures items failed on $database"
   exit 1
 }
+puts "PASS check_floorplan $design: every item passed on $database"
