@@ -16,7 +16,12 @@ found no fault in the rules. The top bench then showed that the cut built at
 32 entries costs slots in its admission run (U2), so it is built only below
 ``2G`` entries. It did not work four trees sharing a tile, and its own
 search over every tree did not finish, so the figures 15 and 12 rest on the
-occupancy model's check and 9 on its cut search.
+occupancy model's check and 9 on its cut search. A fifth reading, of the
+reset scheme after V1, worked a power-on from random starts with the resets
+released in either order up to 4 cycles apart, core and APB resets
+overlapping in each order with bursts open, close core resets, returned
+credits and a pending AR through each, and the cycle counts against
+synchronizers of unknown phase. It added V2 to V6.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +76,9 @@ occupancy model's check and 9 on its cut search.
      - A one-bit read epoch wrapped after two close core resets and took
        stale beats as records, and ``presetn`` alone cleared it in mid-load.
      - high
-     - No epoch. The AR handshake, the outstanding count and the drain logic
-       are cleared only by both resets together. A core reset alone drains
-       every burst issued before it.
+     - No epoch. The outstanding count and the launcher credits are cleared
+       only at the end of a power-on (V1). A core reset alone drains every
+       burst that the fabric has taken.
      - Top bench ``core_reset`` (two close core resets with bursts
        outstanding), ``apb_reset`` (``presetn`` alone during a load) and
        ``power_on`` (both together).
@@ -177,7 +182,8 @@ occupancy model's check and 9 on its cut search.
      - A third cut, to runs plus 9 once no run of depth 3 or less and no
        depth-2 test is left (specification, Scheduling and admission).
      - Entries bench ``r1_tree_stream`` at 24 entries with
-       ``+root_spacing`` 0, 600 and 790: no lost slot (2 of 7,248 before).
+       ``+root_spacing`` 0, 600 and 790, over the slots in which an arrived
+       root waits to be dealt: no lost slot (2 of 7,248 before).
        The occupancy model's cut search (figure 9) and its unit test that
        fails with 8.
    * - U2
@@ -190,7 +196,8 @@ occupancy model's check and 9 on its cut search.
        admission run fell to 997 tests per 1,000 cycles and the occupancy
        model lost 40 slots on that case against 24, so the cut stays below
        ``2G`` entries and the case is open.
-     - Entries bench ``r1_tree_stream`` at 32 entries: 5 of 4,360 slots lost
+     - Entries bench ``r1_tree_stream`` at 32 entries, over the slots in
+       which an arrived root waits to be dealt: 5 of 4,360 slots lost
        with ``+root_spacing=790``, 5 with every root there from the start;
        none at 40 entries (open item ``tile_entries``).
    * - U3
@@ -211,4 +218,67 @@ occupancy model's check and 9 on its cut search.
      - The figures 15 and 12 are given as measured, with the search that
        found them as the worst cases.
      - The occupancy model's check, as U3.
-
+   * - V1
+     - ``rst_n`` low from cycle 0 to 250 with four 16-beat bursts open and
+       ``presetn`` low from 40 to 80. Both resets low at once were taken as
+       a power-on, which cleared the open-burst count, so the old last beats
+       took it below zero and the core never left reset. With ``rst_n``
+       rising at 50 instead, the core restarted with the bursts open, the
+       next load took an old burst's beats and five bursts were open. With
+       the launcher holding eight beats, the credit count restarted at eight
+       and later wrapped.
+     - high
+     - A power-on is told by the resets' ends, released within 4 cycles of
+       each other, and resets released 7 or more apart act alone. The
+       open-burst count counts AR handshakes, both counts saturate, and
+       ``axi_rready`` and the beat register have no reset (specification,
+       Clocks and resets).
+     - Top bench ``power_on``: the three cases with the fabric answering
+       every burst and the launcher holding its credits, then a checked
+       case. It fails on the RTL before the fix.
+   * - V2
+     - ``presetn`` low from cycle 0 to 200, ``rst_n`` low from 30 to 62 and
+       an AR waiting on ``axi_arready`` from cycle 10 to 70. Two resets
+       alone, but ARVALID falls at about cycle 50 without a handshake,
+       against R6.
+     - medium
+     - None in the unit. Both resets low from time zero must clear ARVALID
+       within the minimum power-on, in the four-state reset check too, so
+       any overlap does the same. The specification gives the edge, and the
+       integration notes ask the fabric to take a pending AR by it.
+     - Open, listed in the README. The bench's overlap cases keep no AR
+       pending.
+   * - V3
+     - ``rst_n`` low from 20 to 250 and ``presetn`` from 120 to 252 with
+       four bursts open and the launcher holding eight beats, neither of
+       them reset. The ends are 2 cycles apart, so this is decided as a
+       power-on, and stale beats fill the next load.
+     - high
+     - The integration notes require overlapping resets other than a
+       power-on to be released at least 7 cycles apart.
+     - A rule for the chip's reset controllers, with no test in the unit.
+   * - V4
+     - Both resets low from time zero for their minimum lengths, from
+       unknown state. A counter of the cycles both are low starts unknown
+       and stays so, so ARVALID would be unknown after the power-on.
+     - medium
+     - The 20 edges are counted by a shift register, which settles from
+       any start.
+     - The four-state reset check on RTL and netlist.
+   * - V5
+     - The power-on window was given only as 4 and 7 cycles at the ports,
+       without the threshold between the synchronized copies, the
+       synchronizer that ``presetn`` passes in ``clk``, or the edges at which
+       the counts change and the core leaves reset.
+     - low
+     - The specification gives the 5-cycle threshold on the ``clk`` copies
+       and the fourth, 12th and 20th edges.
+     - Top bench ``power_on`` and ``core_reset``.
+   * - V6
+     - A start from all ones with the fabric released at cycle 10: ARVALID
+       is high with a random address until the withdrawal, the fabric takes
+       it, and its beats fill the first load.
+     - low
+     - The L2 fabric and the launcher must be in reset while both of the
+       unit's resets are low.
+     - A rule for the chip's reset controllers, with no test in the unit.

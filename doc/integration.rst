@@ -214,35 +214,22 @@ budget.
 Resets
 ------
 
-Both resets are active low. Each passes a two-flop synchronizer in every
-domain that it clears and then acts synchronously. No flop has an
-asynchronous set or reset. The power-on sequence asserts both together.
+Both resets are active low. What each does, alone and together, is in the
+specification (Clocks and resets). The chip's reset controllers must keep to
+these rules:
 
-=================== ============ ==================================================
-reset               min. length  effect
-=================== ============ ==================================================
-``rst_n`` alone     32 ``clk``   Clears the core. ``gfe_ready``, ``dpu_ready`` and
-                    (40 ns)      ``lch_valid`` stay low, and APB accesses to core
-                                 registers end with ``apb_pslverr``. A pending AR
-                                 handshake completes, ``axi_rready`` stays high and
-                                 R beats are dropped until every burst issued
-                                 before the reset has returned its last beat. The
-                                 core leaves reset only then. Launcher credits
-                                 returned meanwhile are counted.
-``presetn`` alone   4 ``pclk``   Clears the APB side. An access in progress is
-                    (40 ns)      abandoned, and the core side finishes or drops its
-                                 half of the handshake without acting on a register
-                                 twice.
-both together       32 ``clk``   Power-on. Also clears the AR handshake, the count
-                                 of bursts outstanding and the drain logic, and
-                                 sets the launcher credits to eight.
-=================== ============ ==================================================
+- A power-on releases ``rst_n`` and ``presetn`` within 4 ``clk`` cycles of each
+  other, and the L2 fabric and the launcher are in reset while both of the
+  unit's resets are low.
+- Any other pair of resets that overlap is released at least 7 ``clk`` cycles
+  apart.
+- While both resets are low and the fabric is not in reset, the fabric takes a
+  pending AR by the 20th ``clk`` edge after both are low, or the unit
+  withdraws it.
 
-32 ``clk`` cycles are four ``pclk`` cycles, so a core reset is also seen on
-the APB side. A core reset alone can last longer than its 32 cycles, because
-the core waits for the bursts that it issued before. The fabric must keep
-returning read data during a core reset, and the launcher may keep returning
-credits.
+A core reset alone can last longer than its 32 cycles, because the core waits
+for the bursts that the fabric has taken. The fabric must keep returning read
+data during a core reset, and the launcher may keep returning credits.
 
 Power
 -----

@@ -40,7 +40,8 @@ port                         dir   width  description
 ``axi_rlast``                in    1      last beat of a burst
 ``lch_valid``                out   1      launcher beat valid
 ``lch_data``                 out   128    [63:0] from queue 0, [127:64] from queue 1
-``lch_credit``               in    1      one pulse returns one beat credit
+``lch_credit``               in    1      each cycle in which it is high returns
+                                          one beat credit
 ``apb_psel``                 in    1      APB3 slave on ``pclk``
 ``apb_penable``              in    1
 ``apb_pwrite``               in    1
@@ -54,8 +55,9 @@ port                         dir   width  description
 Tile ports (``ccu_tile``)
 -------------------------
 
-Every tile port is registered inside the tile. ``cfg_hiz_enable``,
-``cfg_depth_shift`` and ``tile_id`` are static while the unit runs.
+Every tile port is registered inside the tile. ``tile_id`` is static, and
+``cfg_hiz_enable`` and ``cfg_depth_shift`` change only as the rule for
+``CTRL`` under APB registers allows.
 
 ============================ ===== ====== ==========================================
 port                         dir   width  description
@@ -74,12 +76,15 @@ port                         dir   width  description
 ``hrq_addr``                 out   10     quad address
 ``hrs_valid``                in    1      quad returns five cycles later
 ``hrs_data``                 in    64     quad
-``ctx_valid``                in    1      root context from the feeder
+``ctx_valid``                in    1      root context, a one-cycle pulse sent only
+                                          while ``ctx_ready`` is high and at least
+                                          eight cycles after the tile's previous root
 ``ctx_data``                 in    81     INSTANCE descriptor bits [80:0]
 ``ctx_ready``                out   1      the tile can take a root
 ``srv_valid``                out   1      survivor record
 ``srv_data``                 out   64     survivor record
-``srv_credit``               in    1      one pulse returns one credit (two after reset)
+``srv_credit``               in    1      each cycle in which it is high returns
+                                          one credit (two after reset)
 ``cfg_valid``                in    1      plane and view register write
 ``cfg_addr``                 in    10     APB word address (``apb_paddr[11:2]``)
 ``cfg_data``                 in    32     write data
@@ -89,7 +94,8 @@ port                         dir   width  description
 ``sts_idle``                 out   1      no instance in the tile
 ``sts_test_start``           out   1      a node test started
 ``sts_bypass_hits``          out   3      register-file reads served by a same-cycle write
-``sts_hiz_valid``            out   1      a Hi-Z lookup completed
+``sts_hiz_valid``            out   1      a Hi-Z answer arrived (a lookup that is
+                                          never answered gives none)
 ``sts_hiz_cycles``           out   4      its round trip in cycles
 ``sts_done_valid``           out   1      an instance finished
 ``sts_done_half``            out   1      its root's half
@@ -107,8 +113,10 @@ APB registers
 -------------
 
 Addresses are byte offsets. Unlisted addresses end with ``apb_pslverr``.
+Reserved bits read as zero, and writes to them are ignored.
 All registers except the plane and view block live in the core, so any access
-to them during a core reset ends with ``apb_pslverr``.
+to them during a core reset ends with ``apb_pslverr``. So does a plane write,
+which crosses to the core too.
 
 ========= ===================== ====== ======= ===========================================
 offset    register              access reset   fields
@@ -133,7 +141,9 @@ offset    register              access reset   fields
 ``STATUS.IDLE`` is set when the descriptor queue is empty, no load is pending
 or in progress, every tile is idle and both survivor queues and their
 ingress buffers are empty. ``HALFh_LOAD`` is set while half ``h`` has a load
-pending or in progress.
+pending or in progress. ``QUEUE_EMPTY`` is set when both survivor queues
+are empty and no launcher beat is being read from them. ``CTRL.HIZ_ENABLE``
+and ``CTRL.DEPTH_SHIFT`` may be changed only while ``STATUS.IDLE`` is set.
 
 The plane block is broadcast to every tile over ``cfg_``:
 

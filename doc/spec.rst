@@ -280,15 +280,15 @@ cycle      stage
 No lane does more than seven evaluations per test. Three tests are in flight
 in a busy tile. The result buffer (three entries) keeps each test's cluster
 id, first child and child count from cycle 6 and its new masks from cycle 17
-until the decision (design review R3). A Hi-Z answer that is not back by
-cycle 23 keeps view 0.
+until the decision (design review R3). Only a Hi-Z answer held in the
+``hrs_`` flop at cycle 22 is used. Otherwise view 0 is kept.
 
 The tile registers its ``rst_n`` input, so its phase count and its internal
 reset run one cycle behind the port. Only the ``cfg_`` input flop is reset
 from the port itself, so a plane write in the first cycle after reset is
 kept. The node request of tile ``t`` therefore leaves at cycles
 ``8n + t + 2`` counted from the first cycle in which the port ``rst_n`` is
-high.
+high, which is cycle 0.
 
 Register file
 ~~~~~~~~~~~~~
@@ -479,7 +479,8 @@ run. When trees keep arriving, so that a root is always waiting, the same
 wait came at the end of a depth-4 run (design review U1). With all three
 cuts the entries bench loses no slot at 24 entries, on the four-tree run and
 on streams of trees with roots 600 or 790 slots apart or all there from the
-start.
+start (on streams, over the slots in which an arrived root waits to be
+dealt).
 
 At 32 and 40 entries the cut is not built. Built at every size it ended the
 losses of the tree streams at 32 entries too (design review U2), but the
@@ -571,7 +572,7 @@ Survivors
 
 Survivor records go through a four-entry compaction buffer to ``srv_``. The
 port runs on credits: the tile holds two credits after reset, spends one per
-record and gets one back per ``srv_credit`` pulse.
+record and gets one back in each cycle in which ``srv_credit`` is high.
 
 Top
 ---
@@ -597,19 +598,21 @@ the descriptor queue is handled in order:
 Every NODE_LOAD passes through its half's pending register, even when its
 half is free, and pending loads of the two halves start in turn. The AXI
 master runs one load at a time, so a second ready load waits. The queue holds
-four descriptors behind an input register. Software
-double-buffers by alternating halves (design review R4). Nothing happens
-while ``CTRL.RUN`` is clear, but descriptors are still accepted into the
-queue while it has room.
+four descriptors, the one in the input register included. Software
+double-buffers by alternating halves (design review R4). While ``CTRL.RUN``
+is clear the queue deals no instance and neither parks nor starts a load,
+but it still accepts descriptors while it has room. A load in progress and
+the instances already dealt run to their end.
 
 AXI reads
 ~~~~~~~~~
 
 A load is split into INCR bursts (``arsize`` 5, ``arburst`` INCR) of up to 16
 beats that never cross a 4 KB boundary, with ``arid`` 0, so the data returns
-in order. Up to four bursts are outstanding. ``axi_arvalid`` leaves from a
-flop and drops for one cycle after each handshake, so no burst can be taken
-twice. Each beat writes two staging banks. A beat waits in a one-entry
+in order. A load's bursts are issued in address order, each starting where
+the last ended. Up to four bursts are outstanding. ``axi_arvalid`` leaves
+from a flop and drops for one cycle after each handshake, so no burst can be
+taken twice. Each beat writes two staging banks. A beat waits in a one-entry
 register, so ``axi_rready`` drops for a cycle after each beat and the fill
 runs at up to one beat every two cycles (one record per cycle). A beat with an error response is not written and sets
 ``ERROR.AXI_RESP``. A beat waits, with ``axi_rready`` low, for a cycle in
@@ -634,13 +637,15 @@ queue is one single-ported 256x64 SRAM that is written and read in alternate
 cycles, which carries the 0.5 survivors per cycle that a row can make. A
 launcher beat carries a record of queue 0 in ``lch_data[63:0]`` and one of
 queue 1 in ``lch_data[127:64]``; a half with no record is all zero, so its
-valid bit is clear. The order of records is free.
+valid bit is clear. Every beat carries at least one record. The order of
+records is free.
 
 The launcher credit counter holds eight credits after power-on. It is spent
-only when a beat leaves with ``lch_valid`` and grows with each
-``lch_credit`` pulse. Queue reads are gated by ``credits - reads_in_flight``,
-where the in-flight count is cleared by the core reset, so a read that a
-reset cancels returns its credit (design review S3).
+only when a beat leaves with ``lch_valid`` and grows by one in each cycle in
+which ``lch_credit`` is high. Queue reads are gated by
+``credits - reads_in_flight``, where the in-flight count is cleared by the
+core reset, so a read that a reset cancels returns its credit (design review
+S3).
 
 Clocks and resets
 -----------------
@@ -649,8 +654,8 @@ Clocks and resets
 on ``pclk`` (10 ns, asynchronous). In the ``shift`` mode both clocks run at
 10 ns with ``scan_en`` high.
 
-Each reset input goes through a two-flop synchronizer in its own domain and
-then acts synchronously. No flop has an asynchronous set or reset.
+Each reset input goes through a two-flop synchronizer in every domain that
+reads it and then acts synchronously. No flop has an asynchronous set or reset.
 
 =================== ============ ==================================================
 reset               min. length  effect
@@ -658,23 +663,64 @@ reset               min. length  effect
 ``rst_n`` alone     32 ``clk``   Clears the core. ``gfe_ready``, ``dpu_ready`` and
                                  ``lch_valid`` are low and APB accesses to core
                                  registers end with ``apb_pslverr`` until the core
-                                 leaves reset. A pending AR handshake completes,
-                                 ``axi_rready`` stays high and R beats are dropped
-                                 until every burst issued before the reset has
-                                 returned its last beat; the core leaves reset only
-                                 then. Launcher credits returned meanwhile are
-                                 counted.
+                                 leaves reset. Descriptors in the queue, the walks,
+                                 survivors not yet sent and a depth write still
+                                 waiting for its bank are dropped. The SRAMs keep
+                                 their contents, and a load cut off by the reset
+                                 leaves its half partly written. A pending AR
+                                 handshake completes, ``axi_rready`` stays high and
+                                 R beats are dropped until every burst that the
+                                 fabric has taken has returned its last beat. The core leaves reset only then. Launcher
+                                 credits returned meanwhile are counted.
 ``presetn`` alone   4 ``pclk``   Clears the APB side. An access in progress is
                                  abandoned; the core side finishes or drops its half
                                  of the handshake and takes no register action twice.
-both together       32 ``clk``   Power-on: also clears the AR handshake, the
-                                 outstanding-burst count and the drain logic, and
-                                 sets the launcher credits to eight.
+power-on            32 ``clk``   Both resets, released within 4 ``clk`` cycles of
+                                 each other. The L2 fabric and the launcher must be
+                                 in reset while both of the unit's resets are low,
+                                 and leave it no earlier. At the fourth ``clk``
+                                 edge after the later reset is high at its port,
+                                 the count of bursts outstanding is cleared and the
+                                 launcher credits are set to eight.
 =================== ============ ==================================================
 
-32 ``clk`` cycles are 40 ns, four ``pclk`` cycles, so a core reset is also
-seen on the APB side. The core reset reaches the tiles through a two-stage
-pipeline, equal for every tile.
+The plane and view registers have no reset. They keep their values over
+every reset, and after a power-on they hold nothing until written.
+
+``rst_n`` reaches the core through the two synchronizer flops and a reset
+register, so a descriptor, a depth write, an AR or a launcher beat can still
+pass at each of the first four ``clk`` edges after ``rst_n`` falls. What such
+a transfer brings is dropped with the rest. 32 ``clk`` cycles are 40 ns, four
+``pclk`` cycles, so a core reset is also seen on the APB side. The core
+reset reaches the tiles through a two-stage pipeline, equal for every tile.
+
+The unit tells a power-on from two resets that overlap by the way they end,
+because at power-up no flop holds a known value, so nothing can record which
+reset began first. ``presetn`` also passes a two-flop synchronizer in the
+``clk`` domain, and a power-on is decided when that copy and the core's copy
+of ``rst_n`` rise at most 5 cycles apart. Each synchronizer can move a rise by
+one cycle, so resets released within 4 ``clk`` cycles at the ports are always
+a power-on, and resets released 7 or more cycles apart never are. These act
+as two resets alone, each as its own row says, in whichever order they began.
+Unless the L2 fabric and the launcher are reset with the unit, ``rst_n`` and
+``presetn`` must therefore be released at least 7 ``clk`` cycles apart. For
+example, with ``rst_n`` low from cycle 0 to 250 and ``presetn`` low from cycle
+40 to 80, the core drains the bursts that it had open and the credit count is
+kept.
+
+The core leaves reset at the 12th ``clk`` edge after ``rst_n`` is high at its
+port (the 13th if the synchronizer resolves late), or later while bursts are
+open, so that a power-on whose ``presetn`` ends last is decided first.
+
+One effect cannot wait for the end. AXI needs ARVALID low while the fabric is
+in reset, so a request that the fabric has not taken is withdrawn at the 20th
+``clk`` edge after both port resets are low (the 21st if a synchronizer
+resolves late), whatever their order. The withdrawn request is not counted
+as open, since the count of bursts outstanding counts AR handshakes. The
+AXI rule that ARVALID stays high until ARREADY therefore holds only if the
+fabric takes a pending request by that edge, which a fabric that is not being
+reset must do (design review V2). The 20 edges are counted by a shift register
+rather than a counter, so that they settle from any start.
 
 Clock gates are ``ICGx1`` behind ``ccu_clock_gate`` with the test enable on
 ``scan_en``. Scan is full: the tile has four chains and the top has 36
@@ -765,14 +811,17 @@ within 62.5 ps.
 APB registers
 -------------
 
-Accesses take at least three ``pclk`` cycles because each crosses to the core
-by a request and acknowledge handshake. Reads of core registers return a
-snapshot taken in the core. An address that no register decodes ends with
-``apb_pslverr``. The register map is given in the interface document.
+An access to a core register, and a plane write, crosses to the core by a
+request and acknowledge handshake and takes at least three ``pclk`` cycles.
+The APB side answers the rest in two: an unlisted address, a plane-block
+read, and any access made while the core is in reset. Reads of core
+registers return a snapshot taken in the core. The register map, with the
+response to each address, is given in the interface document.
 
 Plane and view registers can be written only while ``CTRL.RUN`` is clear and
 ``STATUS.IDLE`` is set; a write at any other time ends with ``apb_pslverr``
-and changes nothing. They are write-only and read as zero.
+and changes nothing. They are write-only and read as zero, and they have no
+reset (see Clocks and resets).
 
 An error that arrives in the cycle of its clear stays set and loads
 ``ERROR_INSTANCE`` again. When several tiles drop children in one cycle, the
@@ -780,7 +829,8 @@ lowest tile's instance is recorded. Writes to read-only registers are ignored
 without an error.
 
 Performance counters count while ``PERF_CTRL.ENABLE`` is set, and
-``PERF_CTRL.CLEAR`` clears them all in one cycle.
+``PERF_CTRL.CLEAR`` clears them all in one cycle. A write with both CLEAR
+and ENABLE makes them count on from zero.
 
 ======================== ==========================================================
 counter                  counts

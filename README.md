@@ -115,7 +115,7 @@ figures, which run 35's sign-off gave again.
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
 | same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
-| lost slots, full trees (R1) | none | four trees: 0 at 24, 32 and 40 entries; streams of twelve trees (roots 0, 600 and 790 slots apart): 0 at 24 and 40 entries, at 32 entries 5 of 4,360 (790 apart) and 5 (all at once), so missed (open item `tile_entries`); RTL at commit 26008e8, unchanged in release 1.1 | tile bench, `make tile-entries` |
+| lost slots, full trees (R1) | none | four trees: 0 at 24, 32 and 40 entries; streams of twelve trees (roots 0, 600 and 790 slots apart), over the slots in which an arrived root waits to be dealt: 0 at 24 and 40 entries, at 32 entries 5 of 4,360 (790 apart) and 5 (all at once), so missed (open item `tile_entries`); RTL at commit 26008e8, unchanged in release 1.1 | tile bench, `make tile-entries` |
 | tile size | about 26,000 cells (plan), 52,000 locked | 57,105 after synthesis, 53,057 without buffers and ties | tile sign-off `size` |
 | utilization | tile 52%, top 52% | tile 52.0% of the placed netlist at the floorplan, 54.1% routed after clock tree and hold repair; top 52.0% at the floorplan, 52.3% routed | floorplan logs, `make vt-mix` |
 | tile aspect ratio | at most 1.5 | 1.10 (125.176 x 137.110 um) | tile sign-off `placement` |
