@@ -1182,6 +1182,326 @@ module kratie_ccu_tb;
     reset_sweep(0, 40);
   endtask
 
+  // Overlapping resets
+
+  // L2 beats of the leaf records that these cases load
+  localparam int OLD_BEAT = 0;
+  localparam int HALF0_BEAT = 256;
+  localparam int NEW_BEAT = 2048;
+
+  int old_beats_left = 0;
+
+  // Resets counted in clk cycles from the caller's reference edge
+  task automatic core_reset_window(input int start, input int stop);
+    repeat (start) @(negedge clk);
+    rst_n = 1'b0;
+    planes_loaded = '0;
+    repeat (stop - start) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_window(input int start, input int stop);
+    repeat (start) @(negedge clk);
+    presetn = 1'b0;
+    repeat (stop - start) @(negedge clk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic release_bursts(input int start);
+    repeat (start) @(negedge clk);
+    u_axi.r_stall_pct = 0;
+  endtask
+
+  // A leaf whose cluster id names the L2 beat and half that it came from
+  function automatic logic [127:0] leaf_record(input int beat, input int side);
+    logic [127:0] record;
+    record = '0;
+    record[15:0] = 16'(beat * 3);
+    record[31:16] = 16'(-beat);
+    record[47:32] = 16'(beat * 7);
+    record[63:48] = 16'(beat % 256);
+    record[111:80] = 32'hC000_0000 | 32'(2 * beat + side);
+    return record;
+  endfunction
+
+  function automatic logic [63:0] leaf_survivor(input int beat, input int side,
+                                                input logic [15:0] instance_id);
+    return {1'b1, 8'd0, 3'd0, 4'b0001, instance_id, 32'hC000_0000 | 32'(2 * beat + side)};
+  endfunction
+
+  function automatic logic [127:0] leaf_instance(input int root, input logic [15:0] instance_id);
+    logic [127:0] word;
+    word = '0;
+    word[127:126] = 2'b10;
+    word[54:51] = 4'b0001;
+    word[64:55] = 10'(root);
+    word[80:65] = instance_id;
+    return word;
+  endfunction
+
+  function automatic logic [127:0] node_load(input int beat, input int first, input int beats);
+    logic [127:0] word;
+    word = '0;
+    word[127:126] = 2'b01;
+    word[39:0] = {u_axi.tag, 17'h0} + 40'(beat * 32);
+    word[49:40] = 10'(first);
+    word[57:50] = 8'(beats - 1);
+    return word;
+  endfunction
+
+  task automatic leaf_image();
+    for (int beat = 0; beat < 512; beat++) begin
+      u_axi.mem[beat] = {4'h0, leaf_record(beat, 1), leaf_record(beat, 0)};
+    end
+    for (int beat = NEW_BEAT; beat < NEW_BEAT + 32; beat++) begin
+      u_axi.mem[beat] = {4'h0, leaf_record(beat, 1), leaf_record(beat, 0)};
+    end
+  endtask
+
+  // Every leaf lies inside the six planes of view 0, and the other views stay dead.
+  task automatic open_planes();
+    for (int plane = 0; plane < 6; plane++) begin
+      write_ok(12'h100 + 12'(16 * plane), 32'h0);
+      write_ok(12'h104 + 12'(16 * plane), 32'h0);
+      write_ok(12'h108 + 12'(16 * plane), 32'h0010_0000);
+    end
+    write_ok(12'h160, 32'h1);
+    planes_loaded = '0;
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int polls,
+                             input string what, output logic reached);
+    logic [31:0] status;
+    reached = 1'b0;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_ok(STATUS, status);
+      if ((status & mask) == value) begin
+        reached = 1'b1;
+        return;
+      end
+      wait_cycles(16);
+    end
+    fail($sformatf("%s: STATUS 0x%h", what, status));
+  endtask
+
+  // Both halves loaded, then a full load of half 1 whose first four bursts the fabric holds
+  task automatic hold_four_bursts();
+    logic loaded;
+    u_axi.ar_stall_pct = 0;
+    u_axi.r_stall_pct = 0;
+    write_ok(CTRL, 32'h1);
+    u_gfe.push(node_load(HALF0_BEAT, 0, 256));
+    u_gfe.push(node_load(OLD_BEAT, 512, 256));
+    wait_sources(2000);
+    wait_status(32'h7, 32'h1, 100, "halves never loaded", loaded);
+    u_axi.r_stall_pct = 100;
+    u_gfe.push(node_load(OLD_BEAT, 512, 256));
+    wait_outstanding(4, 1000);
+    wait_cycles(16);
+    if (u_axi.outstanding() != 4 || axi_arvalid !== 1'b0) begin
+      fail($sformatf("setup holds %0d bursts, arvalid %b", u_axi.outstanding(), axi_arvalid));
+    end
+    u_axi.beats = 0;
+    u_axi.generation++;
+  endtask
+
+  // Checks every cycle from the fall of rst_n until the beats of the bursts open then have
+  // been taken. The first four edges may still pass a transfer, so checks start at cycle 7.
+  task automatic watch_drain(input int beats, input int limit);
+    logic rready_low;
+    logic core_out;
+    logic excess;
+    rready_low = 1'b0;
+    core_out = 1'b0;
+    excess = 1'b0;
+    old_beats_left = beats;
+    for (int cycle = 1; cycle <= limit; cycle++) begin
+      @(posedge clk);
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        old_beats_left--;
+      end
+      if (cycle > 6 && axi_rready !== 1'b1 && !rready_low) begin
+        fail($sformatf("axi_rready low at cycle %0d with %0d old beats to come", cycle,
+                       old_beats_left));
+        rready_low = 1'b1;
+      end
+      if (cycle > 6 && {gfe_ready, dpu_ready, lch_valid} !== 3'b000 && !core_out) begin
+        fail($sformatf("core out of reset at cycle %0d with %0d old beats to come", cycle,
+                       old_beats_left));
+        core_out = 1'b1;
+      end
+      if (u_axi.outstanding() > 4 && !excess) begin
+        fail($sformatf("%0d bursts open at cycle %0d", u_axi.outstanding(), cycle));
+        excess = 1'b1;
+      end
+      if (old_beats_left == 0) begin
+        return;
+      end
+    end
+    fail($sformatf("%0d old beats still to come at cycle %0d", old_beats_left, limit));
+  endtask
+
+  // Bursts that drain inside a long core reset, with an APB reset in its middle
+  task automatic overlap_drain_in_reset();
+    int waited;
+    hold_four_bursts();
+    @(negedge clk);
+    fork
+      core_reset_window(0, 250);
+      apb_reset_window(40, 80);
+      release_bursts(100);
+      watch_drain(64, 250);
+    join
+    waited = 0;
+    while (!(gfe_ready === 1'b1 && dpu_ready === 1'b1) && waited < 32) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < 9 || waited >= 32) begin
+      fail($sformatf("core left reset %0d cycles after rst_n rose", waited));
+    end
+    read_expect(CTRL, 32'h0, 32'h1F03);
+    read_expect(STATUS, 32'h11, 32'h1F);
+    read_expect(ERROR, 32'h0, 32'h7);
+  endtask
+
+  // A core reset that ends before its bursts return, with an APB reset across its end
+  task automatic overlap_drain_after_reset();
+    logic settled;
+    hold_four_bursts();
+    u_lch.expect_clear();
+    for (int root = 0; root < 32; root++) begin
+      u_lch.expect_record(leaf_survivor(NEW_BEAT + root / 2, root % 2, 16'h5000 + 16'(root)));
+    end
+
+    // The fabric holds the old bursts long enough for a core that left reset early to have
+    // sent the new load's AR.
+    @(negedge clk);
+    fork
+      core_reset_window(0, 50);
+      apb_reset_window(40, 80);
+      release_bursts(1200);
+      watch_drain(64, 3000);
+      begin
+        wait (presetn === 1'b0);
+        wait_presetn();
+        wait_core(400);
+        if (old_beats_left != 0) begin
+          fail($sformatf("core registers answer with %0d old beats to come", old_beats_left));
+        end
+        open_planes();
+        write_ok(CTRL, 32'h1);
+        u_gfe.push(node_load(NEW_BEAT, 0, 16));
+        for (int root = 0; root < 32; root++) begin
+          u_gfe.push(leaf_instance(root, 16'h5000 + 16'(root)));
+        end
+        u_gfe.push(node_load(NEW_BEAT + 16, 32, 16));
+      end
+    join
+    wait_sources(5000);
+    wait_status(32'h7, 32'h1, 100, "second NODE_LOAD of half 0 never completed", settled);
+    if (!settled) begin
+      u_gfe.flush();
+      return;
+    end
+    wait_idle();
+    if (u_lch.remaining != 0) begin
+      fail($sformatf("%0d survivors of the new records never arrived", u_lch.remaining));
+    end
+    if (u_axi.beats != 32) begin
+      fail($sformatf("%0d AXI beats after the resets, expected 32", u_axi.beats));
+    end
+    read_expect(ERROR, 32'h0, 32'h7);
+  endtask
+
+  // Launcher credits held over both resets stay spent
+  task automatic overlap_held_credits();
+    int beats_before;
+    logic settled;
+    write_ok(CTRL, 32'h0);
+    wait_status(32'h1, 32'h1, 100, "unit never idle", settled);
+    open_planes();
+    write_ok(CTRL, 32'h1);
+    u_gfe.push(node_load(NEW_BEAT, 0, 32));
+    wait_sources(2000);
+    wait_status(32'h7, 32'h1, 100, "load of records 0 to 63 never completed", settled);
+
+    // eight beats taken, no credit back
+    u_lch.expect_clear();
+    for (int root = 0; root < 32; root++) begin
+      u_lch.expect_record(leaf_survivor(NEW_BEAT + root / 2, root % 2, 16'h6000 + 16'(root)));
+    end
+    u_lch.hold = 1'b1;
+    beats_before = u_lch.beats;
+    for (int root = 0; root < 32; root++) begin
+      u_gfe.push(leaf_instance(root, 16'h6000 + 16'(root)));
+    end
+    for (int waited = 0; u_lch.beats < beats_before + 8 && waited < 3000; waited++) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    if (u_lch.beats != beats_before + 8) begin
+      fail($sformatf("%0d launcher beats before the resets, expected 8",
+                     u_lch.beats - beats_before));
+    end
+    read_expect(LCH_CREDITS, 32'h0, 32'hF);
+
+    // survivors left in the queues are dropped by the core reset
+    @(negedge clk);
+    fork
+      core_reset_window(0, 90);
+      apb_reset_window(40, 80);
+    join
+    u_lch.expect_clear();
+    for (int root = 32; root < 64; root++) begin
+      u_lch.expect_record(leaf_survivor(NEW_BEAT + root / 2, root % 2, 16'h6100 + 16'(root)));
+    end
+    wait_presetn();
+    wait_core(400);
+    read_expect(LCH_CREDITS, 32'h0, 32'hF);
+
+    // no beat leaves while the launcher holds every credit
+    write_ok(CTRL, 32'h1);
+    for (int root = 32; root < 64; root++) begin
+      u_gfe.push(leaf_instance(root, 16'h6100 + 16'(root)));
+    end
+    wait_sources(2000);
+    wait_cycles(400);
+    if (u_lch.beats != beats_before + 8) begin
+      fail($sformatf("%0d launcher beats after the resets with no credit",
+                     u_lch.beats - beats_before - 8));
+    end
+    read_expect(LCH_CREDITS, 32'h0, 32'hF);
+
+    // credits back, traffic flows
+    u_lch.hold = 1'b0;
+    for (int waited = 0; u_lch.remaining != 0 && waited < 3000; waited++) begin
+      @(posedge clk);
+    end
+    if (u_lch.remaining != 0) begin
+      fail($sformatf("%0d survivors never arrived after the credits came back",
+                     u_lch.remaining));
+    end
+    wait_status(32'h1, 32'h1, 100, "unit never idle after the credits came back", settled);
+    if (!settled) begin
+      u_gfe.flush();
+      return;
+    end
+    wait_idle();
+    check_credits();
+    read_expect(LCH_CREDITS, 32'h8, 32'hF);
+  endtask
+
+  // Core and APB resets released 7 or more cycles apart, fabric and launcher left running
+  task automatic overlapping_resets();
+    leaf_image();
+    overlap_drain_in_reset();
+    overlap_drain_after_reset();
+    overlap_held_credits();
+    u_axi.r_stall_pct = 0;
+    write_ok(CTRL, 32'h0);
+  endtask
+
   task automatic test_power_on();
     // both resets in mid-traffic, at the minimum lengths
     start_case("traffic_b");
@@ -1194,6 +1514,8 @@ module kratie_ccu_tb;
     read_expect(PERF_CTRL, 32'h0, 32'h3);
     reset_sweep(2, 40);
     run_case("recover_c");
+    overlapping_resets();
+    run_case("recover_a");
   endtask
 
   // Start: both resets at their minimum lengths, from whatever state the flops hold
