@@ -1502,6 +1502,57 @@ module kratie_ccu_tb;
     write_ok(CTRL, 32'h0);
   endtask
 
+  // Pending AR withdrawn by a power-on
+
+  // Samples between edges, so edge n is the value that the nth edge left.
+  task automatic watch_withdrawal();
+    int edges;
+    int fell;
+    logic raised;
+    edges = 0;
+    fell = 0;
+    raised = 1'b0;
+    wait (rst_n === 1'b0 && presetn === 1'b0);
+    while (rst_n !== 1'b1 || presetn !== 1'b1) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+      if (axi_arvalid === 1'b0 && fell == 0) begin
+        fell = edges;
+        if (verbose) begin
+          $display("axi_arvalid low at edge %0d after both resets fell, %0t", edges, $time);
+        end
+      end
+      if (axi_arvalid !== 1'b0 && fell != 0 && !raised) begin
+        fail($sformatf("axi_arvalid %b at edge %0d after it was withdrawn", axi_arvalid, edges));
+        raised = 1'b1;
+      end
+      if (edges == 21 && fell == 0) begin
+        fail("pending AR still valid 21 edges after both resets fell");
+      end
+    end
+    if (fell == 0 && edges < 21) begin
+      fail($sformatf("pending AR still valid when the resets ended after %0d edges", edges));
+    end
+  endtask
+
+  // The fabric never takes the AR, and the next case shows that it was not left open.
+  task automatic power_on_withdraws_ar();
+    u_axi.ar_stall_pct = 100;
+    write_ok(CTRL, 32'h1);
+    u_gfe.push(load_descriptor(0));
+    wait_arvalid(2000);
+
+    fork
+      both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES);
+      watch_withdrawal();
+    join
+    u_axi.ar_stall_pct = 0;
+
+    wait_presetn();
+    wait_core(400);
+  endtask
+
   task automatic test_power_on();
     // both resets in mid-traffic, at the minimum lengths
     start_case("traffic_b");
@@ -1515,6 +1566,7 @@ module kratie_ccu_tb;
     reset_sweep(2, 40);
     run_case("recover_c");
     overlapping_resets();
+    power_on_withdraws_ar();
     run_case("recover_a");
   endtask
 
