@@ -120,7 +120,7 @@ again before the commit named.
                 before                                                                   every check but rtl and
                 692115b                                                                  record, rtl PASS with the
                                                                                          lane sums retimed; 12.5 mW
-29  kratie_ccu working   routed,        +76.5                  n/a / -31.8               flops 562.4 to 634.2 ps at
+29  kratie_ccu working   routed,        +76.5              n/a / -31.8                   flops 562.4 to 634.2 ps at
                 tree,    before the                                                      SS routed; 3,535 clock-stage
                 before   routed ECO                                                      hold buffers; stopped after
                 03bee59                                                                  the ECO took 7,165
@@ -128,7 +128,7 @@ again before the commit named.
                 tree,    GDS                                                             hold buffers (0.6%); not
                 before                                                                   signed off
                 9f13d58
-30  kratie_ccu working   see record     +70.8                  n/a / -34.4               AXI port group on its own
+30  kratie_ccu working   see record     +70.8              n/a / -34.4                   AXI port group on its own
                 tree,                                                                    driver, delay cells, no
                 before                                                                   routed margin; 809 + 1,431
                 9f13d58                                                                  hold buffers to the ECO
@@ -140,14 +140,14 @@ again before the commit named.
 32  ccu_tile   83f16c0   clean build    +25.3     0        +12.2 / +5.0  0        0     SIGNOFF PASS (27; 28 with
                          to GDS,                                                         --release); 407 hold buffers
                          sign-off                                                        (0.7% of 58,033); 12.33 mW
-32  kratie_ccu 0bd9ace   routed, route  +77.4                  n/a / -0.5    0        0     see record; flops 584.0 to
+32  kratie_ccu 0bd9ace   routed, route  +77.4              n/a / -0.5        0        0     see record; flops 584.0 to
                          fix, sign-off                                                   658.0 ps at SS after the
                                                                                          clean-up; 845 hold buffers;
                                                                                          SIGNOFF FAIL: slack (hold
                                                                                          FF -0.47 ps, one path),
                                                                                          electrical (32.48 fF);
                                                                                          170.1 mW
-33  kratie_ccu e929ce0   run 32's       +77.9                  n/a / +2.1    0        0     route fix in rounds: round 1
+33  kratie_ccu e929ce0   run 32's       +77.9              n/a / +2.1        0        0     route fix in rounds: round 1
                          clean-up                                                        20 slew and 48 hold buffers,
                          database,                                                       round 2 nothing to mend; not
                          route fix                                                       signed off
@@ -173,6 +173,17 @@ again before the commit named.
                                                                                          ps at SS, port registers
                                                                                          within 27.4 ps; 857 hold
                                                                                          buffers (3.3%); 170.1 mW
+36  ccu_tile   734ede9   empty folder   +25.3     0        +12.2 / +5.0  0        0     SIGNOFF PASS (27; 28 with
+                         to views,                                                       --release); run 35's figures
+                         sign-off at
+                         4c2cccc
+36  kratie_ccu 4c2cccc   synthesis to   +102.7    0        +5.8 / +2.0   0        0     SIGNOFF PASS (29), bench at
+                         GDS, sign-off                                                   1760683; mended reset
+                                                                                         control; flops 554.5 to 674.4
+                                                                                         ps at SS (spread 119.9), port
+                                                                                         registers within 26.8 ps;
+                                                                                         1,585 hold buffers (5.9%);
+                                                                                         170.6 mW
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -185,7 +196,7 @@ the tile pins and the release build (run 23), the third reserve cut and
 the frozen outline (runs 24 and 25), the route fix's capacitance bound and
 the clean sign-off (run 26), hold buffers and the top's clock tree (runs 27
 to 32), the builds of release 1.2 (runs 32, 34 and 35) and its route fix in
-rounds (run 33).
+rounds (run 33), and overlapping resets with the top's rebuild (run 36).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's
