@@ -96,7 +96,7 @@ Run 36
 
 ``make abstract-tile`` built the tile from an empty folder at 734ede9
 (21:55 to 23:07), and ``make signoff SIGNOFF_FLAGS=--record`` ran at
-4c2cccc in that folder (23:08 to the own checks at 02:55). The tile's
+4c2cccc in that folder (23:08 to 03:24, the own checks from 02:55). The tile's
 stages printed "inputs unchanged", and its sign-off gave run 35's figures
 again::
 
@@ -124,6 +124,19 @@ while the top's flow ran, before its sign-off started::
     SIGNOFF PASS kratie_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     figures: ... synth_cells=17277 ... power_mw=170.64 period_ns=1.25 setup_slack_ns=0.10273 hold_slack_ns=0.002001 ...
 
+``make own-checks`` then passed every check on the same build::
+
+    PASS reset_check netlist: 7 control outputs known from clk cycle 23 of the power-on reset and in all 744 cycles after it
+    PASS flat_timing at slow: 0 slew and 0 capacitance misses; setup WNS +30.1 ps, +212.2 ps across tiles; hold WNS +16.3 ps, +19.4 ps across tiles; clk skew 119.9 ps, insertion 619 and 641 ps top and tile
+    PASS flat_timing at fast: 0 slew and 0 capacitance misses; setup WNS +219.7 ps, +597.4 ps across tiles; hold WNS +2.0 ps, +3.9 ps across tiles; clk skew 74.9 ps, insertion 348 and 367 ps top and tile
+    PASS ir_sum: worst rail VSS drops 1.141% of the supply over both levels (at most 3%)
+    PASS vt_mix kratie_ccu: SLVT 1.16% of 26820 cells, utilization 52.4%, widest channel 10.04 um
+    PASS check_floorplan kratie_ccu: every item passed on build/kratie_ccu/place.odb
+
+with the scan shift of both levels (36 chains and 68,647 flops at the top),
+the RTL reset check, flat timing at TT, the register-file report and the
+tile's threshold mix and floorplan check.
+
 ============================================ ================ ================
 top, SS unless named                         run 35           run 36
 ============================================ ================ ================
@@ -132,7 +145,7 @@ setup                                        +79.3 ps         +102.7 ps
 hold at SS / TT / FF                         +2.2 / +4.7 /    +5.8 / +7.4 /
                                              +2.1 ps          +2.0 ps
 worst port register from the mean            27.4 ps          26.8 ps
-``clk`` at the flops (``make clock-figures``) 555.9 to 634.2   554.5 to 674.4
+``clk`` at the flops, ``make clock-figures`` 555.9 to 634.2   554.5 to 674.4
                                              ps               ps
 hold buffers                                 857 (3.3%)       1,585 (5.9%)
 IR drop VDD / VSS                            0.870 / 0.825%   0.866 / 0.957%
