@@ -339,6 +339,9 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   `u_feeder.arrival_fields_reg[34]/D` (-36.4 ps before repair). Why the
   late branch moved after a change of a few dozen flops in the reset
   control was not traced; it is the next work on the top's tree.
+- The top bench's twelve runs take about 69 s together (about 65 s before
+  the overlapping-reset cases), over the 40 s that sign-off advises for its
+  gate-level and mutant repeats; sign-off still finishes, but slower.
 - The SRAM models are typical only, so every figure that rests on them
   (SRAM paths, macro power, IR drop) is an estimate; the IR analysis feeds
   each supply over all its M9 straps, not from point bumps.
