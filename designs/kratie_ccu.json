@@ -54,6 +54,11 @@
       "port": "presetn",
       "active": "low",
       "sync": true
+    },
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
     }
   ],
   "bench": {

@@ -1,14 +1,14 @@
 // AXI4 read master that fills the node staging buffer.
 // A load is split into INCR bursts of up to 16 beats that stay inside a 4 KB
 // page, with up to four bursts open, and each beat waits in one register
-// until neither of its two staging banks is read by a tile. The count of open
-// bursts is cleared only at the end of a power-on, because after a core reset
-// alone we must still take every beat of the bursts already taken by the
-// fabric, with axi_rready high, before the core may restart.
+// until neither of its two staging banks is read by a tile. A request and the
+// count of open bursts are cleared only while the fabric is in reset, because
+// after a core reset alone we must still finish the AR handshake and take
+// every beat of the bursts already taken, with axi_rready high, before the
+// core may restart.
 module ccu_axi_rd (
   input  logic         clk,
-  input  logic         power_on,
-  input  logic         both_in_reset,
+  input  logic         axi_in_reset,
   input  logic         core_rst_n,
   input  logic         scan_en,
 
@@ -76,7 +76,7 @@ module ccu_axi_rd (
   end
 
   // burst_beats lags the request registers by a cycle, so a send waits for it
-  assign burst_send = core_rst_n & busy & burst_ready & (request_left != 9'd0) & !axi_arvalid & !bursts_open[2];
+  assign burst_send = core_rst_n & !axi_in_reset & busy & burst_ready & (request_left != 9'd0) & !axi_arvalid & !bursts_open[2];
 
   // Load state
   always_ff @(posedge clk) begin
@@ -118,7 +118,7 @@ module ccu_axi_rd (
   // axi_arready passes one gate into the ARVALID flop, because AXI forbids
   // holding ARVALID for a cycle after its handshake.
   always_ff @(posedge clk) begin
-    if (power_on | both_in_reset) begin
+    if (axi_in_reset) begin
       axi_arvalid <= 1'b0;
     end else begin
       axi_arvalid <= burst_send | (axi_arvalid & !axi_arready);
@@ -142,7 +142,7 @@ module ccu_axi_rd (
   assign burst_taken = axi_arvalid & axi_arready;
 
   always_ff @(posedge clk) begin
-    if (power_on) begin
+    if (axi_in_reset) begin
       bursts_open <= 3'd0;
     end else if (burst_taken & !(consume & beat_last) & (bursts_open != 3'd7)) begin
       bursts_open <= bursts_open + 3'd1;

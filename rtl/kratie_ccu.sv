@@ -22,6 +22,7 @@ module kratie_ccu (
   input  logic [9:0]   dpu_addr,
   input  logic [63:0]  dpu_data,
 
+  input  logic         axi_aresetn,
   output logic         axi_arvalid,
   input  logic         axi_arready,
   output logic [39:0]  axi_araddr,
@@ -52,7 +53,7 @@ module kratie_ccu (
 
   // Resets
   logic              power_on;
-  logic              both_in_reset;
+  logic              axi_in_reset;
   logic              core_rst_n;
   logic [7:0]        tile_rst_n;
   logic              axi_drained;
@@ -164,9 +165,10 @@ module kratie_ccu (
     .clk            (clk),
     .rst_n          (rst_n),
     .presetn        (presetn),
+    .axi_aresetn    (axi_aresetn),
     .axi_drained    (axi_drained),
     .power_on       (power_on),
-    .both_in_reset  (both_in_reset),
+    .axi_in_reset   (axi_in_reset),
     .core_rst_n     (core_rst_n),
     .tile_rst_n     (tile_rst_n)
   );
@@ -200,8 +202,7 @@ module kratie_ccu (
   // L2 reads
   ccu_axi_rd u_axi (
     .clk                  (clk),
-    .power_on             (power_on),
-    .both_in_reset        (both_in_reset),
+    .axi_in_reset         (axi_in_reset),
     .core_rst_n           (core_rst_n),
     .scan_en              (scan_en),
     .load_start           (load_start),

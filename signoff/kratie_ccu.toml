@@ -61,7 +61,7 @@ reason = "in func scan_en is held at 0, so the tiles' scan inputs reach only the
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n", "presetn", "axi_aresetn"]
 modes = ["func"]
 reason = "outside resets, each through a two-flop synchronizer in every domain that it clears"
 
