@@ -214,18 +214,19 @@ budget.
 Resets
 ------
 
-Both resets are active low. What each does, alone and together, is in the
-specification (Clocks and resets). The chip's reset controllers must keep to
-these rules:
+The three resets are active low. ``rst_n`` resets the core, ``presetn`` the
+APB side, and ``axi_aresetn`` is the ARESETn of the AXI read interface, which
+must be the fabric's own reset for that interface. What each does, alone and
+together, is in the specification (Clocks and resets). The chip's reset
+controllers must keep to these rules:
 
-- A power-on releases ``rst_n`` and ``presetn`` within 4 ``clk`` cycles of each
-  other, and the L2 fabric and the launcher are in reset while both of the
-  unit's resets are low.
-- Any other pair of resets that overlap is released at least 7 ``clk`` cycles
-  apart.
-- While both resets are low and the fabric is not in reset, the fabric takes a
-  pending AR by the 20th ``clk`` edge after both are low, or the unit
-  withdraws it.
+- A power-on asserts all three and releases ``rst_n`` and ``presetn`` within 4
+  ``clk`` cycles of each other, and the launcher is in reset while both of
+  the unit's resets are low.
+- Any other pair of ``rst_n`` and ``presetn`` that overlap is released at least
+  7 ``clk`` cycles apart.
+- ``axi_aresetn`` falls only while ``rst_n`` is low, or in the same cycle, and
+  stays low for at least 4 ``clk`` cycles.
 
 A core reset alone can last longer than its 32 cycles, because the core waits
 for the bursts that the fabric has taken. The fabric must keep returning read

@@ -25,6 +25,8 @@ port                         dir   width  description
 ``dpu_ready``                out   1      Hi-Z write accepted when both are high
 ``dpu_addr``                 in    10     Hi-Z word address
 ``dpu_data``                 in    64     Hi-Z quad
+``axi_aresetn``              in    1      reset of the AXI4 read interface (the
+                                          fabric's ARESETn), active low
 ``axi_arvalid``              out   1      AXI4 read address channel
 ``axi_arready``              in    1
 ``axi_araddr``               out   40     byte address, 32-byte aligned

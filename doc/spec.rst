@@ -670,18 +670,26 @@ reset               min. length  effect
                                  leaves its half partly written. A pending AR
                                  handshake completes, ``axi_rready`` stays high and
                                  R beats are dropped until every burst that the
-                                 fabric has taken has returned its last beat. The core leaves reset only then. Launcher
-                                 credits returned meanwhile are counted.
+                                 fabric has taken has returned its last beat. The
+                                 core leaves reset only then. Launcher credits
+                                 returned meanwhile are counted.
 ``presetn`` alone   4 ``pclk``   Clears the APB side. An access in progress is
                                  abandoned; the core side finishes or drops its half
                                  of the handshake and takes no register action twice.
-power-on            32 ``clk``   Both resets, released within 4 ``clk`` cycles of
-                                 each other. The L2 fabric and the launcher must be
-                                 in reset while both of the unit's resets are low,
-                                 and leave it no earlier. At the fourth ``clk``
-                                 edge after the later reset is high at its port,
-                                 the count of bursts outstanding is cleared and the
-                                 launcher credits are set to eight.
+``axi_aresetn``     4 ``clk``    The fabric's reset. Clears the AXI master's request
+                                 and its count of bursts outstanding. ``axi_arvalid``
+                                 is low from the third ``clk`` edge at which
+                                 ``axi_aresetn`` is low, and no request is made
+                                 before the third edge after it is high again. It
+                                 may fall only while ``rst_n`` is low, or in the
+                                 same cycle as ``rst_n``.
+power-on            32 ``clk``   All three resets, with ``rst_n`` and ``presetn``
+                                 released within 4 ``clk`` cycles of each other.
+                                 The launcher must be in reset while both of the
+                                 unit's resets are low, and leave it no earlier. At
+                                 the fourth ``clk`` edge after the later of the two
+                                 is high at its port, the launcher credits are set
+                                 to eight.
 =================== ============ ==================================================
 
 The plane and view registers have no reset. They keep their values over
@@ -702,25 +710,33 @@ of ``rst_n`` rise at most 5 cycles apart. Each synchronizer can move a rise by
 one cycle, so resets released within 4 ``clk`` cycles at the ports are always
 a power-on, and resets released 7 or more cycles apart never are. These act
 as two resets alone, each as its own row says, in whichever order they began.
-Unless the L2 fabric and the launcher are reset with the unit, ``rst_n`` and
-``presetn`` must therefore be released at least 7 ``clk`` cycles apart. For
-example, with ``rst_n`` low from cycle 0 to 250 and ``presetn`` low from cycle
-40 to 80, the core drains the bursts that it had open and the credit count is
-kept.
+Unless the launcher is reset with the unit, ``rst_n`` and ``presetn`` must
+therefore be released at least 7 ``clk`` cycles apart. For example, with
+``rst_n`` low from cycle 0 to 250 and ``presetn`` low from cycle 40 to 80, the
+core drains the bursts that it had open and the credit count is kept.
 
 The core leaves reset at the 12th ``clk`` edge after ``rst_n`` is high at its
 port (the 13th if the synchronizer resolves late), or later while bursts are
 open, so that a power-on whose ``presetn`` ends last is decided first.
 
-One effect cannot wait for the end. AXI needs ARVALID low while the fabric is
-in reset, so a request that the fabric has not taken is withdrawn at the 20th
-``clk`` edge after both port resets are low (the 21st if a synchronizer
-resolves late), whatever their order. The withdrawn request is not counted
-as open, since the count of bursts outstanding counts AR handshakes. The
-AXI rule that ARVALID stays high until ARREADY therefore holds only if the
-fabric takes a pending request by that edge, which a fabric that is not being
-reset must do (design review V2). The 20 edges are counted by a shift register
-rather than a counter, so that they settle from any start.
+The AXI read port has a reset of its own, ``axi_aresetn``, which is the
+ARESETn of the fabric's read interface. It passes a two-flop synchronizer in
+``clk``, and while that copy is low the AXI master holds ARVALID low, makes no
+request and clears its count of bursts outstanding, because a fabric in reset
+forgets every burst that it has taken. A request still pending when the
+fabric's reset begins is withdrawn, which AXI allows only then. No other reset
+touches the AR channel, so through a core reset, an APB reset or any overlap
+of the two, a pending request keeps ARVALID, its address and its length until
+ARREADY. For example, with ``rst_n`` low from cycle 0 to 220, ``presetn`` low
+from cycle 40 to 80 and the fabric holding ARREADY low until cycle 120,
+ARVALID stays high until the handshake at cycle 120, and the core takes that
+burst's 16 beats and leaves reset after the last one.
+
+The fabric must be reset only while the core is. If ``axi_aresetn`` fell
+while the core ran a load, the beats of the bursts that the fabric had taken
+would never come, and the load would end only with the next core reset.
+Within a core reset, the drain ends as soon as the fabric's reset has cleared
+the count of bursts outstanding.
 
 Clock gates are ``ICGx1`` behind ``ccu_clock_gate`` with the test enable on
 ``scan_en``. Scan is full: the tile has four chains and the top has 36
@@ -769,8 +785,8 @@ OCV derate:
   branch lands nearest the mean, counting 20 ps for the buffer and 0.6 ps/um
   for the wire to the register, and placed beside that buffer. One more
   than 27 ps before the mean gets a delay buffer beside it. The port
-  registers include the first stages of the ``rst_n`` and ``presetn``
-  synchronizers, since sign-off measures them too.
+  registers include the first stages of the ``rst_n``, ``presetn`` and
+  ``axi_aresetn`` synchronizers, since sign-off measures them too.
 - Flops more than 78 ps before the latest flop get a delay buffer on their
   own leaf net, so that the flops' spread stays within 80 ps where only the
   early side can move; the latest flops sit behind a gate's own tree, far

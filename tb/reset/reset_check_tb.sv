@@ -15,6 +15,7 @@ module reset_check_tb;
   logic         pclk = 1'b0;
   logic         rst_n = 1'b0;
   logic         presetn = 1'b0;
+  logic         axi_aresetn = 1'b0;
   logic         scan_en = 1'b0;
   logic [35:0]  scan_in = '0;
   logic [35:0]  scan_out;
@@ -65,6 +66,7 @@ module reset_check_tb;
     .dpu_ready   (dpu_ready),
     .dpu_addr    (dpu_addr),
     .dpu_data    (dpu_data),
+    .axi_aresetn (axi_aresetn),
     .axi_arvalid (axi_arvalid),
     .axi_arready (axi_arready),
     .axi_araddr  (axi_araddr),
@@ -162,11 +164,13 @@ module reset_check_tb;
   endtask
 
   initial begin
-    // power-on: both resets from time zero, each at its minimum length
+    // power-on: both resets from time zero, each at its minimum length, and
+    // the fabric's reset until both have ended
     fork
       core_reset();
       apb_reset();
     join
+    axi_aresetn = 1'b1;
     checking = 1'b1;
     $display("power-on reset released at cycle %0d", cycle);
     apb_read(12'h004);
