@@ -187,6 +187,8 @@ module ccu_axi_rd (
   assign fill_data      = beat_data;
   assign response_error = beat_valid & core_rst_n & busy & (beat_response != 2'b00);
 
-  assign drained = (bursts_open == 3'd0) & !beat_valid;
+  // A request still waiting for ARREADY counts as open, since its beats
+  // would otherwise reach the next load.
+  assign drained = (bursts_open == 3'd0) & !beat_valid & !axi_arvalid;
 
 endmodule
