@@ -220,17 +220,19 @@ must be the fabric's own reset for that interface. What each does, alone and
 together, is in the specification (Clocks and resets). The chip's reset
 controllers must keep to these rules:
 
-- A power-on asserts all three and releases ``rst_n`` and ``presetn`` within 4
-  ``clk`` cycles of each other, and the launcher is in reset while both of
-  the unit's resets are low.
+- A power-on holds all three low from the time ``clk`` starts and releases
+  ``rst_n`` and ``presetn`` within 4 ``clk`` cycles of each other. The
+  launcher is in reset while both of the unit's resets are low, and leaves
+  it no earlier.
 - Any other pair of ``rst_n`` and ``presetn`` that overlap is released at least
   7 ``clk`` cycles apart.
 - ``axi_aresetn`` falls only while ``rst_n`` is low, or in the same cycle, and
-  stays low for at least 4 ``clk`` cycles.
+  stays low for at least 5 ``clk`` cycles.
 
 A core reset alone can last longer than its 32 cycles, because the core waits
-for the bursts that the fabric has taken. The fabric must keep returning read
-data during a core reset, and the launcher may keep returning credits.
+for a pending AR and for the bursts that the fabric has taken. Unless the
+fabric is reset too, it must keep answering during a core reset. The
+launcher may keep returning credits.
 
 Power
 -----

@@ -669,27 +669,31 @@ reset               min. length  effect
                                  their contents, and a load cut off by the reset
                                  leaves its half partly written. A pending AR
                                  handshake completes, ``axi_rready`` stays high and
-                                 R beats are dropped until every burst that the
-                                 fabric has taken has returned its last beat. The
-                                 core leaves reset only then. Launcher credits
-                                 returned meanwhile are counted.
+                                 R beats are dropped until the fabric has taken
+                                 the pending AR and every burst that it has taken
+                                 has returned its last beat, or until the fabric's
+                                 reset has cleared them. The core leaves reset only
+                                 then. Launcher credits returned meanwhile are
+                                 counted.
 ``presetn`` alone   4 ``pclk``   Clears the APB side. An access in progress is
                                  abandoned; the core side finishes or drops its half
                                  of the handshake and takes no register action twice.
-``axi_aresetn``     4 ``clk``    The fabric's reset. Clears the AXI master's request
+``axi_aresetn``     5 ``clk``    The fabric's reset. Clears the AXI master's request
                                  and its count of bursts outstanding. ``axi_arvalid``
                                  is low from the third ``clk`` edge at which
-                                 ``axi_aresetn`` is low, and no request is made
-                                 before the third edge after it is high again. It
-                                 may fall only while ``rst_n`` is low, or in the
-                                 same cycle as ``rst_n``.
-power-on            32 ``clk``   All three resets, with ``rst_n`` and ``presetn``
-                                 released within 4 ``clk`` cycles of each other.
-                                 The launcher must be in reset while both of the
-                                 unit's resets are low, and leave it no earlier. At
-                                 the fourth ``clk`` edge after the later of the two
-                                 is high at its port, the launcher credits are set
-                                 to eight.
+                                 ``axi_aresetn`` is low (the fourth if the
+                                 synchronizer resolves late), and no request is
+                                 made before the third edge after it is high
+                                 again. It may fall only while ``rst_n`` is low, or
+                                 in the same cycle as ``rst_n``.
+power-on            as above     All three resets, each low from the time ``clk``
+                                 starts and for at least its own minimum length,
+                                 with ``rst_n`` and ``presetn`` released within 4
+                                 ``clk`` cycles of each other. The launcher must be
+                                 in reset while both of the unit's resets are low,
+                                 and leave it no earlier. At the fourth ``clk``
+                                 edge after the later of the two is high at its
+                                 port, the launcher credits are set to eight.
 =================== ============ ==================================================
 
 The plane and view registers have no reset. They keep their values over
@@ -732,11 +736,16 @@ from cycle 40 to 80 and the fabric holding ARREADY low until cycle 120,
 ARVALID stays high until the handshake at cycle 120, and the core takes that
 burst's 16 beats and leaves reset after the last one.
 
-The fabric must be reset only while the core is. If ``axi_aresetn`` fell
-while the core ran a load, the beats of the bursts that the fabric had taken
-would never come, and the load would end only with the next core reset.
-Within a core reset, the drain ends as soon as the fabric's reset has cleared
-the count of bursts outstanding.
+``axi_aresetn`` may fall only while ``rst_n`` is low. If it fell while the
+core ran a load, the beats of the bursts that the fabric had taken would
+never come, and the load would end only with the next core reset. It may
+rise before or after ``rst_n``. A load that starts while the fabric is still
+in reset waits for it without a request. Within a core reset, the drain ends
+as soon as the fabric's reset has cleared the request and the count of
+bursts outstanding. The minimum of 5 cycles makes ``axi_arvalid`` low at one
+or more edges of the fabric's reset in every synchronizer phase. At
+power-up the request register holds any value until the third edge of the
+fabric's reset, so ``axi_aresetn`` must be low from the time ``clk`` starts.
 
 Clock gates are ``ICGx1`` behind ``ccu_clock_gate`` with the test enable on
 ``scan_en``. Scan is full: the tile has four chains and the top has 36

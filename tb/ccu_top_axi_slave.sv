@@ -2,6 +2,7 @@
 `timescale 1ns / 1ps
 module ccu_top_axi_slave (
   input  logic         clk,
+  input  logic         aresetn,
   input  logic         checking,
   output logic         arready,
   input  logic         arvalid,
@@ -51,9 +52,20 @@ module ccu_top_axi_slave (
   logic [1:0] ar_burst_seen;
   logic [3:0] ar_id_seen;
 
+  // Ready and valid fall with aresetn itself, so no edge that samples the reset sees a
+  // handshake.
+  logic address_ready = 1'b0;
+  logic data_valid = 1'b0;
+
+  assign arready = aresetn && address_ready;
+  assign rvalid = aresetn && data_valid;
+
+  // edges with aresetn low, and edges since it rose after three or more
+  int unsigned reset_edges = 0;
+  int unsigned release_edges = 0;
+  logic window_failed = 1'b0;
+
   initial begin
-    arready = 1'b0;
-    rvalid = 1'b0;
     rdata = '0;
     rid = '0;
     rresp = '0;
@@ -79,26 +91,40 @@ module ccu_top_axi_slave (
     errors++;
   endfunction
 
-  // Fabric power-on: forget every burst and drop the channels.
-  task automatic flush();
-    burst_address.delete();
-    burst_length.delete();
-    burst_due.delete();
-    burst_generation.delete();
-    beat_index = 0;
-    ar_pending = 1'b0;
-    hold_left = 0;
-    arready <= 1'b0;
-    rvalid <= 1'b0;
-    rlast <= 1'b0;
-  endtask
+  // Fabric reset window, reported once per reset. Each edge sees the arvalid that the
+  // previous edge left, and the master's synchronizer takes two edges each way.
+  always @(posedge clk) begin
+    if (reset_edges == 0 && release_edges == 0) begin
+      window_failed <= 1'b0;
+    end
+    if (reset_edges >= 3 && arvalid !== 1'b0 && !window_failed) begin
+      report($sformatf("arvalid %b after edge %0d of the fabric reset", arvalid, reset_edges));
+      window_failed <= 1'b1;
+    end
+    if ((release_edges == 1 || release_edges == 2) && arvalid !== 1'b0 && !window_failed) begin
+      report($sformatf("arvalid %b after edge %0d past the fabric reset", arvalid,
+                       release_edges));
+      window_failed <= 1'b1;
+    end
+
+    if (!aresetn) begin
+      reset_edges <= reset_edges + 1;
+      release_edges <= 0;
+    end else if (reset_edges >= 3) begin
+      reset_edges <= 0;
+      release_edges <= 1;
+    end else begin
+      reset_edges <= 0;
+      release_edges <= (release_edges == 1 || release_edges == 2) ? release_edges + 1 : 0;
+    end
+  end
 
   // address channel
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // request checks
-    if (checking) begin
+    // request checks; arvalid may fall without arready only while the fabric is in reset
+    if (checking && aresetn) begin
       if (ar_pending && !arvalid) begin
         report("arvalid dropped before arready");
       end
@@ -135,7 +161,7 @@ module ccu_top_axi_slave (
         report("more than four bursts outstanding");
       end
       ar_pending <= 1'b0;
-    end else if (arvalid) begin
+    end else if (arvalid && aresetn) begin
       ar_pending <= 1'b1;
     end else begin
       ar_pending <= 1'b0;
@@ -147,54 +173,67 @@ module ccu_top_axi_slave (
     ar_id_seen <= arid;
 
     // ready for the next cycle; with ar_hold set, each request waits that many cycles
-    if (ar_hold != 0) begin
+    if (!aresetn) begin
+      hold_left = 0;
+      address_ready <= 1'b0;
+    end else if (ar_hold != 0) begin
       if (arvalid && arready) begin
         hold_left = 0;
-        arready <= 1'b0;
+        address_ready <= 1'b0;
       end else if (arvalid) begin
         hold_left++;
-        arready <= (hold_left >= ar_hold);
+        address_ready <= (hold_left >= ar_hold);
       end else begin
         hold_left = 0;
-        arready <= 1'b0;
+        address_ready <= 1'b0;
       end
     end else begin
-      arready <= ($urandom_range(99) >= ar_stall_pct);
+      address_ready <= ($urandom_range(99) >= ar_stall_pct);
     end
   end
 
-  // data channel
+  // data channel; a fabric in reset forgets every burst that it has taken
   always @(posedge clk) begin
-    if (rvalid && rready) begin
-      if (burst_generation[0] == generation) begin
-        beats++;
-      end
-      beat_index++;
-      if (beat_index == burst_length[0]) begin
-        void'(burst_address.pop_front());
-        void'(burst_length.pop_front());
-        void'(burst_due.pop_front());
-        void'(burst_generation.pop_front());
-        beat_index = 0;
-      end
-    end
-    if (rvalid && !rready) begin
-      // hold the beat
-    end else if (burst_address.size() != 0 && cycle >= burst_due[0]
-                 && $urandom_range(99) >= r_stall_pct) begin
-      logic [259:0] word;
-      logic [39:0] address;
-      address = burst_address[0] + 40'(beat_index * 32);
-      word = mem[address[16:5]];
-      rvalid <= 1'b1;
-      rdata <= word[255:0];
-      rresp <= word[256] ? 2'b10 : 2'b00;
-      rid <= 4'd0;
-      rlast <= (beat_index + 1 == burst_length[0]);
-    end else begin
-      rvalid <= 1'b0;
+    if (!aresetn) begin
+      burst_address.delete();
+      burst_length.delete();
+      burst_due.delete();
+      burst_generation.delete();
+      beat_index = 0;
+      data_valid <= 1'b0;
       rlast <= 1'b0;
-      rdata <= {8{32'hBAD0_BAD0}};
+    end else begin
+      if (rvalid && rready) begin
+        if (burst_generation[0] == generation) begin
+          beats++;
+        end
+        beat_index++;
+        if (beat_index == burst_length[0]) begin
+          void'(burst_address.pop_front());
+          void'(burst_length.pop_front());
+          void'(burst_due.pop_front());
+          void'(burst_generation.pop_front());
+          beat_index = 0;
+        end
+      end
+      if (rvalid && !rready) begin
+        // hold the beat
+      end else if (burst_address.size() != 0 && cycle >= burst_due[0]
+                   && $urandom_range(99) >= r_stall_pct) begin
+        logic [259:0] word;
+        logic [39:0] address;
+        address = burst_address[0] + 40'(beat_index * 32);
+        word = mem[address[16:5]];
+        data_valid <= 1'b1;
+        rdata <= word[255:0];
+        rresp <= word[256] ? 2'b10 : 2'b00;
+        rid <= 4'd0;
+        rlast <= (beat_index + 1 == burst_length[0]);
+      end else begin
+        data_valid <= 1'b0;
+        rlast <= 1'b0;
+        rdata <= {8{32'hBAD0_BAD0}};
+      end
     end
   end
 

@@ -45,6 +45,7 @@ module kratie_ccu_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic axi_aresetn = 1'b0;
   logic scan_en = 1'b0;
   logic [35:0] scan_in = '0;
   logic [35:0] scan_out;
@@ -113,6 +114,7 @@ module kratie_ccu_tb;
     .dpu_ready   (dpu_ready),
     .dpu_addr    (dpu_word[73:64]),
     .dpu_data    (dpu_word[63:0]),
+    .axi_aresetn (axi_aresetn),
     .axi_arvalid (axi_arvalid),
     .axi_arready (axi_arready),
     .axi_araddr  (axi_araddr),
@@ -141,6 +143,7 @@ module kratie_ccu_tb;
 
   ccu_top_axi_slave u_axi (
     .clk     (clk),
+    .aresetn (axi_aresetn),
     .checking(axi_checking),
     .arready (axi_arready),
     .arvalid (axi_arvalid),
@@ -639,15 +642,12 @@ module kratie_ccu_tb;
 
   // Power-on: the fabric and launcher restart with the unit.
   task automatic both_resets(input int core_cycles, input int apb_cycles);
-    axi_checking = 1'b0;
-    u_axi.flush();
     u_lch.power_on();
     fork
       core_reset(core_cycles);
       apb_reset(apb_cycles);
+      fabric_reset_window(1, 1 + core_cycles);
     join
-    u_axi.flush();
-    axi_checking = 1'b1;
   endtask
 
   // After a core reset: a descriptor, a depth write and a credit in the first cycle.
@@ -1207,9 +1207,22 @@ module kratie_ccu_tb;
     presetn = 1'b1;
   endtask
 
+  // The fabric model forgets its bursts and drops ready and valid with axi_aresetn.
+  task automatic fabric_reset_window(input int start, input int stop);
+    repeat (start) @(negedge clk);
+    axi_aresetn = 1'b0;
+    repeat (stop - start) @(negedge clk);
+    axi_aresetn = 1'b1;
+  endtask
+
   task automatic release_bursts(input int start);
     repeat (start) @(negedge clk);
     u_axi.r_stall_pct = 0;
+  endtask
+
+  task automatic release_requests(input int start);
+    repeat (start) @(negedge clk);
+    u_axi.ar_stall_pct = 0;
   endtask
 
   // A leaf whose cluster id names the L2 beat and half that it came from
@@ -1284,8 +1297,7 @@ module kratie_ccu_tb;
     fail($sformatf("%s: STATUS 0x%h", what, status));
   endtask
 
-  // Both halves loaded, then a full load of half 1 whose first four bursts the fabric holds
-  task automatic hold_four_bursts();
+  task automatic load_halves();
     logic loaded;
     u_axi.ar_stall_pct = 0;
     u_axi.r_stall_pct = 0;
@@ -1294,6 +1306,11 @@ module kratie_ccu_tb;
     u_gfe.push(node_load(OLD_BEAT, 512, 256));
     wait_sources(2000);
     wait_status(32'h7, 32'h1, 100, "halves never loaded", loaded);
+  endtask
+
+  // Both halves loaded, then a full load of half 1 whose first four bursts the fabric holds
+  task automatic hold_four_bursts();
+    load_halves();
     u_axi.r_stall_pct = 100;
     u_gfe.push(node_load(OLD_BEAT, 512, 256));
     wait_outstanding(4, 1000);
@@ -1341,17 +1358,9 @@ module kratie_ccu_tb;
     fail($sformatf("%0d old beats still to come at cycle %0d", old_beats_left, limit));
   endtask
 
-  // Bursts that drain inside a long core reset, with an APB reset in its middle
-  task automatic overlap_drain_in_reset();
+  // Called as rst_n rises, with nothing left open
+  task automatic check_reset_exit();
     int waited;
-    hold_four_bursts();
-    @(negedge clk);
-    fork
-      core_reset_window(0, 250);
-      apb_reset_window(40, 80);
-      release_bursts(100);
-      watch_drain(64, 250);
-    join
     waited = 0;
     while (!(gfe_ready === 1'b1 && dpu_ready === 1'b1) && waited < 32) begin
       @(posedge clk);
@@ -1360,19 +1369,74 @@ module kratie_ccu_tb;
     if (waited < 9 || waited >= 32) begin
       fail($sformatf("core left reset %0d cycles after rst_n rose", waited));
     end
+  endtask
+
+  // Bursts that drain inside a long core reset, with an APB reset in its middle
+  task automatic overlap_drain_in_reset();
+    hold_four_bursts();
+    @(negedge clk);
+    fork
+      core_reset_window(0, 250);
+      apb_reset_window(40, 80);
+      release_bursts(100);
+      watch_drain(64, 250);
+    join
+    check_reset_exit();
     read_expect(CTRL, 32'h0, 32'h1F03);
     read_expect(STATUS, 32'h11, 32'h1F);
     read_expect(ERROR, 32'h0, 32'h7);
   endtask
 
-  // A core reset that ends before its bursts return, with an APB reset across its end
-  task automatic overlap_drain_after_reset();
-    logic settled;
-    hold_four_bursts();
+  // Survivors of an instance on each of the first 32 new leaves
+  task automatic expect_leaves(input logic [15:0] id_base);
     u_lch.expect_clear();
     for (int root = 0; root < 32; root++) begin
-      u_lch.expect_record(leaf_survivor(NEW_BEAT + root / 2, root % 2, 16'h5000 + 16'(root)));
+      u_lch.expect_record(leaf_survivor(NEW_BEAT + root / 2, root % 2, id_base + 16'(root)));
     end
+  endtask
+
+  // Two 16-beat loads of half 0 with the instances between them
+  task automatic send_leaves(input logic [15:0] id_base);
+    open_planes();
+    write_ok(CTRL, 32'h1);
+    u_gfe.push(node_load(NEW_BEAT, 0, 16));
+    for (int root = 0; root < 32; root++) begin
+      u_gfe.push(leaf_instance(root, id_base + 16'(root)));
+    end
+    u_gfe.push(node_load(NEW_BEAT + 16, 32, 16));
+  endtask
+
+  task automatic check_leaves();
+    logic settled;
+    wait_sources(5000);
+    wait_status(32'h7, 32'h1, 100, "second NODE_LOAD of half 0 never completed", settled);
+    if (!settled) begin
+      u_gfe.flush();
+      return;
+    end
+    wait_idle();
+    if (u_lch.remaining != 0) begin
+      fail($sformatf("%0d survivors of the new records never arrived", u_lch.remaining));
+    end
+    if (u_axi.beats != 32) begin
+      fail($sformatf("%0d AXI beats after the resets, expected 32", u_axi.beats));
+    end
+    read_expect(ERROR, 32'h0, 32'h7);
+  endtask
+
+  task automatic leaf_run(input logic [15:0] id_base);
+    leaf_image();
+    u_axi.beats = 0;
+    u_axi.generation++;
+    expect_leaves(id_base);
+    send_leaves(id_base);
+    check_leaves();
+  endtask
+
+  // A core reset that ends before its bursts return, with an APB reset across its end
+  task automatic overlap_drain_after_reset();
+    hold_four_bursts();
+    expect_leaves(16'h5000);
 
     // The fabric holds the old bursts long enough for a core that left reset early to have
     // sent the new load's AR.
@@ -1389,29 +1453,10 @@ module kratie_ccu_tb;
         if (old_beats_left != 0) begin
           fail($sformatf("core registers answer with %0d old beats to come", old_beats_left));
         end
-        open_planes();
-        write_ok(CTRL, 32'h1);
-        u_gfe.push(node_load(NEW_BEAT, 0, 16));
-        for (int root = 0; root < 32; root++) begin
-          u_gfe.push(leaf_instance(root, 16'h5000 + 16'(root)));
-        end
-        u_gfe.push(node_load(NEW_BEAT + 16, 32, 16));
+        send_leaves(16'h5000);
       end
     join
-    wait_sources(5000);
-    wait_status(32'h7, 32'h1, 100, "second NODE_LOAD of half 0 never completed", settled);
-    if (!settled) begin
-      u_gfe.flush();
-      return;
-    end
-    wait_idle();
-    if (u_lch.remaining != 0) begin
-      fail($sformatf("%0d survivors of the new records never arrived", u_lch.remaining));
-    end
-    if (u_axi.beats != 32) begin
-      fail($sformatf("%0d AXI beats after the resets, expected 32", u_axi.beats));
-    end
-    read_expect(ERROR, 32'h0, 32'h7);
+    check_leaves();
   endtask
 
   // Launcher credits held over both resets stay spent
@@ -1492,12 +1537,75 @@ module kratie_ccu_tb;
     read_expect(LCH_CREDITS, 32'h8, 32'hF);
   endtask
 
+  // Sampled just before each edge, counted from the first edge at which rst_n is low
+  task automatic watch_held_request(input int limit);
+    logic [39:0] address;
+    logic [7:0] length;
+    int taken;
+    int beats;
+    address = axi_araddr;
+    length = axi_arlen;
+    taken = -1;
+    beats = 0;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        beats++;
+      end
+      if (taken < 0) begin
+        if (axi_arvalid !== 1'b1) begin
+          fail($sformatf("axi_arvalid fell at cycle %0d before arready", cycle));
+          return;
+        end
+        if (axi_araddr !== address || axi_arlen !== length) begin
+          fail($sformatf("held AR changed to 0x%h length %0d at cycle %0d", axi_araddr,
+                         axi_arlen, cycle));
+          return;
+        end
+        if (axi_arready === 1'b1) begin
+          taken = cycle;
+        end
+      end else if (axi_arvalid !== 1'b0) begin
+        fail($sformatf("new AR at cycle %0d within the core reset", cycle));
+        return;
+      end
+      @(negedge clk);
+    end
+    if (verbose) begin
+      $display("held AR taken at cycle %0d, %0d beats", taken, beats);
+    end
+    if (taken < 0) begin
+      fail("held AR never taken");
+    end else if (beats != int'(length) + 1) begin
+      fail($sformatf("%0d beats of the held burst taken in the core reset, expected %0d", beats,
+                     int'(length) + 1));
+    end
+  endtask
+
+  // A request that the fabric holds through a core reset with an APB reset inside it
+  task automatic overlap_held_request();
+    load_halves();
+    u_axi.ar_stall_pct = 100;
+    u_gfe.push(node_load(OLD_BEAT, 512, 256));
+    wait_arvalid(2000);
+    @(negedge clk);
+    fork
+      core_reset_window(0, 220);
+      apb_reset_window(40, 80);
+      release_requests(120);
+      watch_held_request(220);
+    join
+    check_reset_exit();
+    read_expect(STATUS, 32'h11, 32'h1F);
+    read_expect(ERROR, 32'h0, 32'h7);
+  endtask
+
   // Core and APB resets released 7 or more cycles apart, fabric and launcher left running
   task automatic overlapping_resets();
     leaf_image();
     overlap_drain_in_reset();
     overlap_drain_after_reset();
     overlap_held_credits();
+    overlap_held_request();
     u_axi.r_stall_pct = 0;
     write_ok(CTRL, 32'h0);
   endtask
@@ -1512,27 +1620,24 @@ module kratie_ccu_tb;
     edges = 0;
     fell = 0;
     raised = 1'b0;
-    wait (rst_n === 1'b0 && presetn === 1'b0);
-    while (rst_n !== 1'b1 || presetn !== 1'b1) begin
+    wait (axi_aresetn === 1'b0);
+    while (rst_n !== 1'b1 || presetn !== 1'b1 || axi_aresetn !== 1'b1) begin
       @(posedge clk);
       edges++;
       @(negedge clk);
       if (axi_arvalid === 1'b0 && fell == 0) begin
         fell = edges;
         if (verbose) begin
-          $display("axi_arvalid low at edge %0d after both resets fell, %0t", edges, $time);
+          $display("axi_arvalid low at edge %0d of the fabric reset, %0t", edges, $time);
         end
       end
       if (axi_arvalid !== 1'b0 && fell != 0 && !raised) begin
         fail($sformatf("axi_arvalid %b at edge %0d after it was withdrawn", axi_arvalid, edges));
         raised = 1'b1;
       end
-      if (edges == 21 && fell == 0) begin
-        fail("pending AR still valid 21 edges after both resets fell");
+      if (edges == 3 && fell == 0) begin
+        fail("pending AR still valid after the third edge of the fabric reset");
       end
-    end
-    if (fell == 0 && edges < 21) begin
-      fail($sformatf("pending AR still valid when the resets ended after %0d edges", edges));
     end
   endtask
 
@@ -1553,8 +1658,41 @@ module kratie_ccu_tb;
     wait_core(400);
   endtask
 
+  // Fabric reset inside a core reset
+
+  // Two bursts are open and a third request waits when the core reset starts. The fabric
+  // reset loses their beats, so the core must not wait for them.
+  task automatic fabric_reset_in_core_reset(input int start, input int stop);
+    u_axi.r_stall_pct = 100;
+    u_axi.ar_hold = 10;
+    write_ok(CTRL, 32'h1);
+    u_gfe.push(node_load(OLD_BEAT, 512, 256));
+    wait_outstanding(2, 1000);
+    @(negedge clk);
+    u_axi.ar_hold = 0;
+    u_axi.ar_stall_pct = 100;
+    wait_arvalid(100);
+    if (u_axi.outstanding() != 2) begin
+      fail($sformatf("setup holds %0d bursts", u_axi.outstanding()));
+    end
+
+    @(negedge clk);
+    fork
+      core_reset_window(0, CORE_RESET_CYCLES + 8);
+      fabric_reset_window(start, stop);
+    join
+    check_reset_exit();
+    if (axi_arvalid !== 1'b0 || u_axi.outstanding() != 0) begin
+      fail($sformatf("arvalid %b with %0d bursts open after the resets", axi_arvalid,
+                     u_axi.outstanding()));
+    end
+    u_axi.ar_stall_pct = 0;
+    u_axi.r_stall_pct = 0;
+    read_expect(STATUS, 32'h11, 32'h1F);
+  endtask
+
   task automatic test_power_on();
-    // both resets in mid-traffic, at the minimum lengths
+    // a power-on in mid-traffic, at the minimum lengths
     start_case("traffic_b");
     wait (u_lch.beats > 100);
     abort();
@@ -1566,11 +1704,15 @@ module kratie_ccu_tb;
     reset_sweep(2, 40);
     run_case("recover_c");
     overlapping_resets();
-    power_on_withdraws_ar();
     run_case("recover_a");
+    power_on_withdraws_ar();
+    leaf_run(16'h7000);
+    fabric_reset_in_core_reset(1, 5);
+    fabric_reset_in_core_reset(16, 36);
+    leaf_run(16'h7100);
   endtask
 
-  // Start: both resets at their minimum lengths, from whatever state the flops hold
+  // Start: a power-on at the minimum lengths, from whatever state the flops hold
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1580,12 +1722,13 @@ module kratie_ccu_tb;
     u_axi.latency_max = 8;
     rst_n = 1'b0;
     presetn = 1'b0;
+    axi_aresetn = 1'b0;
     repeat (3) @(posedge pclk);
     fork
       core_reset(CORE_RESET_CYCLES);
       apb_reset(APB_RESET_CYCLES);
+      fabric_reset_window(1, 1 + CORE_RESET_CYCLES);
     join
-    u_axi.flush();
     u_lch.power_on();
     checking = 1'b1;
     axi_checking = 1'b1;
