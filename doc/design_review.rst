@@ -21,7 +21,12 @@ reset scheme after V1, worked a power-on from random starts with the resets
 released in either order up to 4 cycles apart, core and APB resets
 overlapping in each order with bursts open, close core resets, returned
 credits and a pending AR through each, and the cycle counts against
-synchronizers of unknown phase. It added V2 to V6.
+synchronizers of unknown phase. It added V2 to V6. A sixth reading, of the
+fabric's own reset that mends V2, worked a pending AR through each reset and
+overlap with the fabric holding ARREADY, the fabric's reset at each phase of
+a core reset's drain, a power-on with the fabric released before, with and
+after the unit's resets, and the edge counts against synchronizers of either
+phase. It added W1 to W3.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +81,10 @@ synchronizers of unknown phase. It added V2 to V6.
      - A one-bit read epoch wrapped after two close core resets and took
        stale beats as records, and ``presetn`` alone cleared it in mid-load.
      - high
-     - No epoch. The outstanding count and the launcher credits are cleared
-       only at the end of a power-on (V1). A core reset alone drains every
-       burst that the fabric has taken.
+     - No epoch. The count of bursts outstanding is cleared only by the
+       fabric's reset (V2), and the launcher credits only at the end of a
+       power-on (V1). A core reset alone drains every burst that the fabric
+       has taken.
      - Top bench ``core_reset`` (two close core resets with bursts
        outstanding), ``apb_reset`` (``presetn`` alone during a load) and
        ``power_on`` (both together).
@@ -242,12 +248,14 @@ synchronizers of unknown phase. It added V2 to V6.
        alone, but ARVALID falls at about cycle 50 without a handshake,
        against R6.
      - medium
-     - None in the unit. Both resets low from time zero must clear ARVALID
-       within the minimum power-on, in the four-state reset check too, so
-       any overlap does the same. The specification gives the edge, and the
-       integration notes ask the fabric to take a pending AR by it.
-     - Open, listed in the README. The bench's overlap cases keep no AR
-       pending.
+     - ``rst_n`` and ``presetn`` cannot tell whether the fabric is in
+       reset, so the AXI read port has its own reset, ``axi_aresetn`` (the
+       fabric's ARESETn). Only it clears ARVALID and the count of bursts
+       outstanding, so any overlap of the unit's resets keeps a pending AR
+       until ARREADY.
+     - Top bench ``power_on``: ``rst_n`` low from 0 to 220, ``presetn`` from
+       40 to 80 and ARREADY held until cycle 120, then a checked case. It
+       fails on the RTL before the fix.
    * - V3
      - ``rst_n`` low from 20 to 250 and ``presetn`` from 120 to 252 with
        four bursts open and the launcher holding eight beats, neither of
@@ -262,9 +270,11 @@ synchronizers of unknown phase. It added V2 to V6.
        unknown state. A counter of the cycles both are low starts unknown
        and stays so, so ARVALID would be unknown after the power-on.
      - medium
-     - The 20 edges are counted by a shift register, which settles from
-       any start.
-     - The four-state reset check on RTL and netlist.
+     - The withdrawal now follows ``axi_aresetn`` (V2), which the
+       four-state check holds low with the power-on, so ARVALID is known
+       from its third edge.
+     - The four-state reset check on RTL and netlist (it fails with
+       ``axi_aresetn`` held high).
    * - V5
      - The power-on window was given only as 4 and 7 cycles at the ports,
        without the threshold between the synchronized copies, the
@@ -272,13 +282,55 @@ synchronizers of unknown phase. It added V2 to V6.
        the counts change and the core leaves reset.
      - low
      - The specification gives the 5-cycle threshold on the ``clk`` copies
-       and the fourth, 12th and 20th edges.
+       and the fourth and 12th edges, and the third edge of
+       ``axi_aresetn``.
      - Top bench ``power_on`` and ``core_reset``.
    * - V6
      - A start from all ones with the fabric released at cycle 10: ARVALID
        is high with a random address until the withdrawal, the fabric takes
        it, and its beats fill the first load.
      - low
-     - The L2 fabric and the launcher must be in reset while both of the
-       unit's resets are low.
-     - A rule for the chip's reset controllers, with no test in the unit.
+     - The AR channel follows the fabric's own reset (V2), so a fabric
+       released early meets ARVALID low from the third edge of its reset.
+       The launcher must still be in reset while both of the unit's resets
+       are low.
+     - The four-state reset check, in which ARVALID is known from the
+       third edge of the fabric's reset. No run releases the fabric before
+       the unit's resets. The launcher's part is a rule for the chip's reset
+       controllers, with no test in the unit.
+   * - W1
+     - Burst B1 taken and B2's AR pending, ``rst_n`` low from 0 to 32 and
+       ARREADY held until cycle 300. B1's beats are drained by cycle 35, so
+       the core left reset at the 12th edge with B2 still pending, and B2's
+       beats, taken at cycle 300, would fill the first records of the next
+       load.
+     - high
+     - A pending AR counts as open: the core leaves reset only once ARVALID
+       is low as well as every taken burst drained.
+     - Top bench ``core_reset``: this case with ARREADY held until cycle
+       120. The core must stay in reset until the held burst's last beat
+       and leave it within 16 cycles, then a checked load. It fails with
+       the fix removed (the core left reset at cycle 45 with 16 old beats
+       to come).
+   * - W2
+     - ``rst_n`` and ``presetn`` low from cycle 0 to 40 and ``axi_aresetn``
+       only from 20 to 24, with the fabric running from cycle 0. The request
+       register holds its power-up value until cycle 22, so the running
+       fabric can take a random AR, for example one that crosses a 4 KB
+       page.
+     - medium
+     - A power-on holds ``axi_aresetn`` low from the time ``clk`` starts
+       (specification and integration notes). The unit cannot do it alone,
+       because no other reset may withdraw an AR.
+     - A rule for the chip's reset controllers. The four-state check holds
+       all three resets low from time zero.
+   * - W3
+     - ``axi_aresetn`` low for 4 cycles with its synchronizer resolving
+       late: ARVALID is cleared at the fourth edge, so it is high at every
+       edge of the fabric's reset, against the AXI rule that it is low in
+       reset.
+     - low
+     - The minimum is 5 ``clk`` cycles, and the specification gives the
+       fourth edge for a late synchronizer.
+     - The bench's AXI model checks ARVALID from the third edge of the
+       fabric's reset.

@@ -686,14 +686,15 @@ reset               min. length  effect
                                  made before the third edge after it is high
                                  again. It may fall only while ``rst_n`` is low, or
                                  in the same cycle as ``rst_n``.
-power-on            as above     All three resets, each low from the time ``clk``
-                                 starts and for at least its own minimum length,
-                                 with ``rst_n`` and ``presetn`` released within 4
-                                 ``clk`` cycles of each other. The launcher must be
-                                 in reset while both of the unit's resets are low,
-                                 and leave it no earlier. At the fourth ``clk``
-                                 edge after the later of the two is high at its
-                                 port, the launcher credits are set to eight.
+power-on            as above     All three resets, each for at least its own
+                                 minimum length, with ``rst_n`` and ``presetn``
+                                 released within 4 ``clk`` cycles of each other. At
+                                 power-up all three are low from the time ``clk``
+                                 starts. The launcher must be in reset while both
+                                 of the unit's resets are low, and leave it no
+                                 earlier. At the fourth ``clk`` edge after the
+                                 later of the two is high at its port, the
+                                 launcher credits are set to eight.
 =================== ============ ==================================================
 
 The plane and view registers have no reset. They keep their values over
@@ -720,8 +721,9 @@ therefore be released at least 7 ``clk`` cycles apart. For example, with
 core drains the bursts that it had open and the credit count is kept.
 
 The core leaves reset at the 12th ``clk`` edge after ``rst_n`` is high at its
-port (the 13th if the synchronizer resolves late), or later while bursts are
-open, so that a power-on whose ``presetn`` ends last is decided first.
+port (the 13th if the synchronizer resolves late), so that a power-on whose
+``presetn`` ends last is decided first. While an AR is pending or a burst is
+open it leaves later, within 16 ``clk`` cycles after the drain's last beat.
 
 The AXI read port has a reset of its own, ``axi_aresetn``, which is the
 ARESETn of the fabric's read interface. It passes a two-flop synchronizer in

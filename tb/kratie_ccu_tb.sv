@@ -640,13 +640,24 @@ module kratie_ccu_tb;
     presetn = 1'b1;
   endtask
 
-  // Power-on: the fabric and launcher restart with the unit.
-  task automatic both_resets(input int core_cycles, input int apb_cycles);
+  // Power-on: all three resets fall together, and the fabric and launcher restart with the
+  // unit. presetn rises skew clk cycles after rst_n, or before it when skew is negative, and
+  // whichever rises first is held long enough for its own minimum.
+  task automatic both_resets(input int core_cycles, input int apb_cycles, input int skew);
+    int apb_clk_cycles;
+    int core_stop;
+    apb_clk_cycles = int'($ceil(apb_cycles * pclk_period / clk_period));
+    core_stop = core_cycles;
+    if (core_stop + skew < apb_clk_cycles) begin
+      core_stop = apb_clk_cycles - skew;
+    end
+
+    @(negedge clk);
     u_lch.power_on();
     fork
-      core_reset(core_cycles);
-      apb_reset(apb_cycles);
-      fabric_reset_window(1, 1 + core_cycles);
+      core_reset_window(0, core_stop);
+      apb_reset_window(0, core_stop + skew);
+      fabric_reset_window(0, core_stop);
     join
   endtask
 
@@ -1046,6 +1057,8 @@ module kratie_ccu_tb;
     wait_drained(3000);
     u_axi.latency_min = 2;
     u_axi.latency_max = 8;
+
+    core_reset_held_request();
     reset_with_probes("recover_b", CORE_RESET_CYCLES);
   endtask
 
@@ -1119,7 +1132,7 @@ module kratie_ccu_tb;
           case (kind)
             0: core_reset(CORE_RESET_CYCLES);
             1: apb_reset(APB_RESET_CYCLES);
-            default: both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES);
+            default: both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES, offset % 9 - 4);
           endcase
         end
       join
@@ -1599,6 +1612,126 @@ module kratie_ccu_tb;
     read_expect(ERROR, 32'h0, 32'h7);
   endtask
 
+  // Sampled just before each edge, counted from the first edge at which rst_n is low. The
+  // core must stay in reset until the held burst and the one open before it have returned
+  // every beat, and leave it soon after.
+  task automatic watch_request_past_reset(input int open_beats, input int limit);
+    logic [39:0] address;
+    logic [7:0] length;
+    logic [2:0] size;
+    logic [1:0] burst;
+    logic [3:0] id;
+    int taken;
+    int last_beat;
+    logic core_early;
+    logic rready_low;
+    address = axi_araddr;
+    length = axi_arlen;
+    size = axi_arsize;
+    burst = axi_arburst;
+    id = axi_arid;
+    taken = -1;
+    last_beat = -1;
+    core_early = 1'b0;
+    rready_low = 1'b0;
+    old_beats_left = open_beats + int'(length) + 1;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      // reset exit
+      if (cycle > 6 && old_beats_left > 0 && {gfe_ready, dpu_ready, lch_valid} !== 3'b000
+          && !core_early) begin
+        fail($sformatf("core out of reset at cycle %0d with %0d old beats to come", cycle,
+                       old_beats_left));
+        core_early = 1'b1;
+      end
+      if (cycle > 6 && old_beats_left > 0 && axi_rready !== 1'b1 && !rready_low) begin
+        fail($sformatf("axi_rready low at cycle %0d with %0d old beats to come", cycle,
+                       old_beats_left));
+        rready_low = 1'b1;
+      end
+      if (old_beats_left == 0 && gfe_ready === 1'b1 && dpu_ready === 1'b1) begin
+        if (verbose) begin
+          $display("held AR taken at cycle %0d, last beat at %0d, core out at %0d", taken,
+                   last_beat, cycle);
+        end
+        return;
+      end
+      if (old_beats_left == 0 && cycle > last_beat + 16) begin
+        fail($sformatf("core still in reset %0d cycles after the last old beat",
+                       cycle - last_beat));
+        return;
+      end
+
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && old_beats_left > 0) begin
+        old_beats_left--;
+        if (old_beats_left == 0) begin
+          last_beat = cycle;
+        end
+      end
+
+      // held request
+      if (taken < 0) begin
+        if (axi_arvalid !== 1'b1) begin
+          fail($sformatf("axi_arvalid fell at cycle %0d before arready", cycle));
+          return;
+        end
+        if (axi_araddr !== address || axi_arlen !== length || axi_arsize !== size
+            || axi_arburst !== burst || axi_arid !== id) begin
+          fail($sformatf("held AR changed to 0x%h length %0d at cycle %0d", axi_araddr,
+                         axi_arlen, cycle));
+          return;
+        end
+        if (axi_arready === 1'b1) begin
+          taken = cycle;
+        end
+      end else if (axi_arvalid !== 1'b0 && !core_early) begin
+        fail($sformatf("new AR at cycle %0d within the core reset", cycle));
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("%0d old beats still to come at cycle %0d", old_beats_left, limit));
+  endtask
+
+  // A core reset alone while one burst is open and the fabric holds the next AR until well
+  // after rst_n rises. The new load starts as soon as the core registers answer.
+  task automatic core_reset_held_request();
+    int open_beats;
+    leaf_image();
+    u_axi.r_stall_pct = 100;
+    u_axi.ar_hold = 10;
+    write_ok(CTRL, 32'h1);
+    u_gfe.push(node_load(OLD_BEAT, 512, 256));
+    wait_outstanding(1, 1000);
+    @(negedge clk);
+    u_axi.ar_hold = 0;
+    u_axi.ar_stall_pct = 100;
+    wait_arvalid(100);
+    if (u_axi.outstanding() != 1) begin
+      fail($sformatf("setup holds %0d bursts", u_axi.outstanding()));
+    end
+    open_beats = u_axi.burst_length[0];
+
+    @(negedge clk);
+    fork
+      core_reset_window(0, CORE_RESET_CYCLES);
+      release_bursts(8);
+      release_requests(120);
+      watch_request_past_reset(open_beats, 400);
+      begin
+        wait_cycles(8);
+        wait_core(400);
+        if (old_beats_left != 0) begin
+          fail($sformatf("core registers answer with %0d old beats to come", old_beats_left));
+        end
+        u_axi.beats = 0;
+        u_axi.generation++;
+        expect_leaves(16'h5200);
+        send_leaves(16'h5200);
+      end
+    join
+    check_leaves();
+  endtask
+
   // Core and APB resets released 7 or more cycles apart, fabric and launcher left running
   task automatic overlapping_resets();
     leaf_image();
@@ -1649,7 +1782,7 @@ module kratie_ccu_tb;
     wait_arvalid(2000);
 
     fork
-      both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES);
+      both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES, 2);
       watch_withdrawal();
     join
     u_axi.ar_stall_pct = 0;
@@ -1692,11 +1825,11 @@ module kratie_ccu_tb;
   endtask
 
   task automatic test_power_on();
-    // a power-on in mid-traffic, at the minimum lengths
+    // a power-on in mid-traffic, presetn released last
     start_case("traffic_b");
     wait (u_lch.beats > 100);
     abort();
-    both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES);
+    both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES, 4);
     wait_core(400);
     read_expect(LCH_CREDITS, 32'h8, 32'hF);
     read_expect(ERROR, 32'h0, 32'h7);
@@ -1707,7 +1840,7 @@ module kratie_ccu_tb;
     run_case("recover_a");
     power_on_withdraws_ar();
     leaf_run(16'h7000);
-    fabric_reset_in_core_reset(1, 5);
+    fabric_reset_in_core_reset(1, 6);
     fabric_reset_in_core_reset(16, 36);
     leaf_run(16'h7100);
   endtask
@@ -1724,12 +1857,7 @@ module kratie_ccu_tb;
     presetn = 1'b0;
     axi_aresetn = 1'b0;
     repeat (3) @(posedge pclk);
-    fork
-      core_reset(CORE_RESET_CYCLES);
-      apb_reset(APB_RESET_CYCLES);
-      fabric_reset_window(1, 1 + CORE_RESET_CYCLES);
-    join
-    u_lch.power_on();
+    both_resets(CORE_RESET_CYCLES, APB_RESET_CYCLES, 4);
     checking = 1'b1;
     axi_checking = 1'b1;
     wait_presetn();

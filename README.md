@@ -316,18 +316,12 @@ Every item is also in `signoff/pending` where it has a sign-off key.
 - Every hold margin of the top's routed stages up to the clean-up is zero
   over the uncertainty; run 36's top sign-off kept +5.8 ps at SS and +2.0
   ps at FF, the route fix's 2 ps bound.
-- A pending AR is withdrawn once both resets have been low together for
-  20 `clk` edges, whatever their order, because a power-on can be told
-  from an overlap only when the resets end and AXI needs ARVALID low while
-  the fabric is in reset (design review V2). In an overlap whose fabric is
-  not reset and holds ARREADY low that long, this breaks the AXI rule that
-  ARVALID stays until ARREADY. The integration notes ask the fabric to take
-  a pending AR by then; no bench run keeps one pending across an overlap.
-- Two rules fall to the chip's reset controllers and have no test in the
-  unit (V3, V6): overlapping resets other than a power-on are released at
-  least 7 `clk` cycles apart, since resets released within 4 are a
-  power-on, and the fabric and launcher are in reset while both of the
-  unit's resets are low.
+- Four rules fall to the chip's reset controllers and have no test in the
+  unit (design review V3, V6 and W2). Overlapping core and APB resets other
+  than a power-on are released at least 7 `clk` cycles apart, since resets
+  released within 4 are a power-on. The launcher is in reset while both of
+  the unit's resets are low. A power-on holds `axi_aresetn` low from the
+  time `clk` starts, and `axi_aresetn` falls only while `rst_n` is low.
 - The top's `clk` spread is 119.9 ps in run 36, against release 1.2's
   target of 80 ps (78.2 in run 35): the latest flop
   (`u_hiz_xbar.response_data_reg[291]`) sits at 674.4 ps against 634.2 in
