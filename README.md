@@ -16,7 +16,19 @@ the east, and the launcher and front-end buses in the centre channels.
 `runs/ccu_tile_final.png` shows the routed tile (M5 and M6) of run 32,
 which runs 34 to 36 repeat.
 
-## Current build (run 36)
+## Current RTL and run 37
+
+Since commit 1681a48 the top's AXI read port has a reset of its own,
+`axi_aresetn`, and only that reset clears a pending AR and the count of
+bursts outstanding (design review V2 and W1, `runs/fabric-reset.rst`).
+Run 36 below and releases 1.2 and 1.1 were built from the RTL before it.
+Run 37 lays out the top from the new RTL with `make signoff
+SIGNOFF_FLAGS=--record`; its tile gave **SIGNOFF PASS** (27 checks, run
+36's figures) and `signoff run --release` on the tile gave SIGNOFF PASS
+(28 checks). The top's sign-off of run 37 had not ended at this commit, so
+every top figure below is still run 36's.
+
+## Build of run 36
 
 Run 36 (`runs/reset-overlap.rst`) is the build of the mended reset control
 (design review V1): `make signoff SIGNOFF_FLAGS=--record` at commit
