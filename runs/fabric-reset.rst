@@ -107,5 +107,14 @@ nets again and gave the same 182, as in run 35. It ran from 06:26 to
 round ended with no marker (16 slew and 36 hold buffers), its second took
 6 hold buffers and its third found nothing.
 
-The top's sign-off of run 37 started at 09:30 on that build and had not
-ended at the commit that added this section.
+The top's sign-off ran from 09:30 to 10:35 and passed, with every bench
+run (59 s in all, against 69 s in run 36)::
+
+    PASS  mutants      2 of 2 items passed, 1753 s
+    SIGNOFF PASS kratie_ccu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=17307 ... power_mw=170.58 period_ns=1.25 setup_slack_ns=0.087867 hold_slack_ns=0.002207 ...
+
+Its worst port register is ``u_axi.fill_data_reg[129]``, 34.6 ps before
+the mean at SS (24.9 ps at TT, 24.6 ps at FF), within sign-off's 62.5 ps but
+over the flow's aim of 30 ps; run 36 kept 26.8 ps. The R-channel beat
+register's groups were the ones that the routed clock ECO delayed.

@@ -16,19 +16,19 @@ ccu_tile,setup_slack_ns,0.025324
 ccu_tile,synth_cells,57105
 ccu_tile,timed_endpoints,32218
 ccu_tile,wire_length_um,305489
-kratie_ccu,bench_bypass_hits,4635
+kratie_ccu,bench_bypass_hits,4655
 kratie_ccu,bench_hiz_round_trip_cycles,6
 kratie_ccu,bench_node_tests_per_kcycle,1000
-kratie_ccu,cell_area_um2,4071.68
+kratie_ccu,cell_area_um2,4038.69
 kratie_ccu,core_area_um2,288734
 kratie_ccu,die_area_um2,293395
 kratie_ccu,excepted_endpoints,1289
 kratie_ccu,exceptions,9
-kratie_ccu,hold_slack_ns,0.002001
+kratie_ccu,hold_slack_ns,0.002207
 kratie_ccu,max_delays_ns,16.25
 kratie_ccu,period_ns,1.25
-kratie_ccu,power_mw,170.64
-kratie_ccu,setup_slack_ns,0.10273
-kratie_ccu,synth_cells,17277
-kratie_ccu,timed_endpoints,29362
-kratie_ccu,wire_length_um,881202
+kratie_ccu,power_mw,170.58
+kratie_ccu,setup_slack_ns,0.087867
+kratie_ccu,synth_cells,17307
+kratie_ccu,timed_endpoints,29302
+kratie_ccu,wire_length_um,879938
