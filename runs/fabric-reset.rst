@@ -118,3 +118,54 @@ Its worst port register is ``u_axi.fill_data_reg[129]``, 34.6 ps before
 the mean at SS (24.9 ps at TT, 24.6 ps at FF), within sign-off's 62.5 ps but
 over the flow's aim of 30 ps; run 36 kept 26.8 ps. The R-channel beat
 register's groups were the ones that the routed clock ECO delayed.
+
+``make own-checks`` then ran (10:35 to 11:07) while the top's ``signoff
+run --release`` ran beside it, to save time. With both, the machine ran
+out of memory, and the kernel stopped the SS corner of flat timing
+(``Out of memory: Killed process 8004 (sta)``), so that corner printed no
+result line and ``make signoff`` ended with an error. Every other own check
+passed::
+
+    PASS scan_shift kratie_ccu: 36 chains, 68632 flops, longest 1975; each stream out after exactly its chain's length
+    PASS reset_check netlist: 7 control outputs known from clk cycle 23 of the power-on reset and in all 744 cycles after it
+    PASS flat_timing at typical: 0 slew and 0 capacitance misses; setup WNS +182.7 ps, +409.6 ps across tiles; hold WNS +6.5 ps, +6.9 ps across tiles; clk skew 83.0 ps, insertion 473 and 476 ps top and tile
+    PASS flat_timing at fast: 0 slew and 0 capacitance misses; setup WNS +221.9 ps, +535.4 ps across tiles; hold WNS +2.2 ps, +3.2 ps across tiles; clk skew 60.0 ps, insertion 343 and 347 ps top and tile
+    PASS ir_sum: worst rail VDD drops 1.047% of the supply over both levels (at most 3%)
+    PASS vt_mix kratie_ccu: SLVT 1.18% of 26562 cells, utilization 52.4%, widest channel 10.04 um
+    PASS check_floorplan kratie_ccu: every item passed on build/kratie_ccu/place.odb
+
+with the tile's scan shift, the RTL reset check, the register-file report
+and the tile's threshold mix and floorplan check. Flat timing at SS, run
+again alone with the Makefile's command for that corner (11:09 to 11:20),
+passed::
+
+    PASS flat_timing at slow: 0 slew and 0 capacitance misses; setup WNS +30.1 ps, +188.4 ps across tiles; hold WNS +9.6 ps, +10.0 ps across tiles; clk skew 107.1 ps, insertion 611 and 615 ps top and tile
+
+``make clock-figures`` on the final databases read 566.2 to 673.4 ps of
+``clk`` insertion at the top's flops (spread 107.1 ps, latest
+``u_feeder.entry_fields_reg[322]``) and 1,441 hold buffers (5.4% of 26,562
+cells).
+
+============================================ ================ ================
+top, SS unless named                         run 36           run 37
+============================================ ================ ================
+cells after synthesis, placed                17,277, 26,820   17,307, 26,562
+setup                                        +102.7 ps        +87.9 ps
+hold at SS / TT / FF                         +5.8 / +7.4 /    +5.0 / +4.5 /
+                                             +2.0 ps          +2.2 ps
+worst port register from the mean            26.8 ps          34.6 ps
+``clk`` at the flops, ``make clock-figures`` 554.5 to 674.4   566.2 to 673.4
+                                             ps               ps
+hold buffers                                 1,585 (5.9%)     1,441 (5.4%)
+flat hold at SS / FF across tiles            +19.4 / +3.9 ps  +10.0 / +3.2 ps
+IR drop VDD / VSS                            0.866 / 0.957%   0.883 / 0.842%
+power                                        170.6 mW         170.6 mW
+============================================ ================ ================
+
+Not done or not traced
+----------------------
+
+The top's spread (107.1 ps against release 1.2's 80) and the port register
+34.6 ps from the mean (the plan's 30 ps) were not traced beyond the routed
+clock ECO's lines above. The clean-up's marker rounds again repeated
+without effect.

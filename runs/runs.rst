@@ -140,14 +140,14 @@ again before the commit named.
 32  ccu_tile   83f16c0   clean build    +25.3     0        +12.2 / +5.0  0        0     SIGNOFF PASS (27; 28 with
                          to GDS,                                                         --release); 407 hold buffers
                          sign-off                                                        (0.7% of 58,033); 12.33 mW
-32  kratie_ccu 0bd9ace   routed, route  +77.4              n/a / -0.5        0        0     see record; flops 584.0 to
+32  kratie_ccu 0bd9ace   routed, route  +77.4              n/a / -0.5    0        0     see record; flops 584.0 to
                          fix, sign-off                                                   658.0 ps at SS after the
                                                                                          clean-up; 845 hold buffers;
                                                                                          SIGNOFF FAIL: slack (hold
                                                                                          FF -0.47 ps, one path),
                                                                                          electrical (32.48 fF);
                                                                                          170.1 mW
-33  kratie_ccu e929ce0   run 32's       +77.9              n/a / +2.1        0        0     route fix in rounds: round 1
+33  kratie_ccu e929ce0   run 32's       +77.9              n/a / +2.1    0        0     route fix in rounds: round 1
                          clean-up                                                        20 slew and 48 hold buffers,
                          database,                                                       round 2 nothing to mend; not
                          route fix                                                       signed off
@@ -184,6 +184,16 @@ again before the commit named.
                                                                                          registers within 26.8 ps;
                                                                                          1,585 hold buffers (5.9%);
                                                                                          170.6 mW
+37  ccu_tile   1681a48   run 36's       +25.3     0        +12.2 / +5.0  0        0     SIGNOFF PASS (27; 28 with
+                         stages,                                                         --release at f0c5a2a); run
+                         sign-off                                                        36's figures
+37  kratie_ccu 1681a48   synthesis to   +87.9     0        +5.0 / +2.2   0        0     SIGNOFF PASS (29), bench at
+                         GDS, sign-off                                                   88d9555; fabric reset port;
+                                                                                         flops 566.2 to 673.4 ps at SS
+                                                                                         (spread 107.1), port
+                                                                                         registers within 34.6 ps;
+                                                                                         1,441 hold buffers (5.4%);
+                                                                                         170.6 mW
 === ========== ========= ============== ========= ======== ============= ======== ===== ============================
 
 Records: first synthesis (runs 1 and 5), placement (runs 1 to 8), top clock
@@ -196,7 +206,8 @@ the tile pins and the release build (run 23), the third reserve cut and
 the frozen outline (runs 24 and 25), the route fix's capacitance bound and
 the clean sign-off (run 26), hold buffers and the top's clock tree (runs 27
 to 32), the builds of release 1.2 (runs 32, 34 and 35) and its route fix in
-rounds (run 33), and overlapping resets with the top's rebuild (run 36).
+rounds (run 33), overlapping resets with the top's rebuild (run 36), and
+the fabric's own reset with the top's rebuild (run 37).
 
 CI was run once at commit 23f96b4 in a fresh clone with an empty build folder
 (``bash .ci/run``, ``CI=true``): exit 0 after 26 minutes, of which the top's

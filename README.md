@@ -9,63 +9,56 @@ once and placed eight times, and the top `kratie_ccu` with ten SRAMs.
 
 ![kratie_ccu after routing](runs/kratie_ccu_final.png)
 
-The picture is the routed top of run 36 (M4 to M7 and the
+The picture is the routed top of run 37 (M4 to M7 and the
 outlines, made with `flow/lib/image.py` from its final DEF): the eight tiles under their M7
 straps, the spine with the staging SRAMs on the west and the Hi-Z SRAMs on
 the east, and the launcher and front-end buses in the centre channels.
 `runs/ccu_tile_final.png` shows the routed tile (M5 and M6) of run 32,
-which runs 34 to 36 repeat.
+which runs 34 to 37 repeat.
 
-## Current RTL and run 37
+## Current build (run 37)
 
-Since commit 1681a48 the top's AXI read port has a reset of its own,
-`axi_aresetn`, and only that reset clears a pending AR and the count of
-bursts outstanding (design review V2 and W1, `runs/fabric-reset.rst`).
-Run 36 below and releases 1.2 and 1.1 were built from the RTL before it.
-Run 37 lays out the top from the new RTL with `make signoff
-SIGNOFF_FLAGS=--record`; its tile gave **SIGNOFF PASS** (27 checks, run
-36's figures) and `signoff run --release` on the tile gave SIGNOFF PASS
-(28 checks). The top's sign-off of run 37 had not ended at this commit, so
-every top figure below is still run 36's.
+Run 37 (`runs/fabric-reset.rst`) is the build of the top with its own
+AXI reset, `axi_aresetn`: only the fabric's reset now clears a pending AR
+and the count of bursts outstanding, and a core reset waits for a pending
+AR as well as for every burst taken (design review V2 and W1). `make
+signoff SIGNOFF_FLAGS=--record` ran at commit 1681a48 in run 36's build
+folder. The tile's stages printed "inputs unchanged" and its sign-off gave
+**SIGNOFF PASS** (27 checks) with run 36's figures. The top ran from
+synthesis to GDS, and the bench and document commits up to 88d9555 landed
+before its sign-off started: **SIGNOFF PASS** (29 checks). `make
+own-checks` then ran on the same build beside the top's `signoff run
+--release`, and the kernel stopped its flat timing at SS for memory, so
+`make signoff` ended with an error. Every other own check passed in that
+run, and flat timing at SS, run again alone with the Makefile's command,
+passed. `signoff run --release` gave SIGNOFF PASS on the tile (28 checks,
+at f0c5a2a with the same tile inputs). No ECO script or patch of an
+earlier layout is left in the tree.
 
-## Build of run 36
+Against run 36, the top's RTL changed only in its reset control and AXI
+master, and the top moved as follows (sign-off figures at SS unless named):
 
-Run 36 (`runs/reset-overlap.rst`) is the build of the mended reset control
-(design review V1): `make signoff SIGNOFF_FLAGS=--record` at commit
-4c2cccc, from a build folder in which `make abstract-tile` had just built
-the tile from empty at 734ede9, whose tile inputs are the same. The tile's
-stages printed "inputs unchanged", its sign-off gave **SIGNOFF PASS** (27
-checks) with run 35's figures, and the top ran from synthesis to GDS. The
-top bench's two added checks (b7a5476, 1760683) landed before the top's
-sign-off started, and it read them: **SIGNOFF PASS** (29 checks). Every
-own check then passed on the same build, flat timing at SS, TT and FF and
-the floorplan check of both levels included. `signoff run --release` gave SIGNOFF
-PASS on the tile (28 checks); it was not run on the top, and `make
-handoff` was not run, so run 36 is not a release. No ECO script or patch
-of an earlier layout is left in the tree.
-
-Against release 1.2, the top's RTL changed only in its reset control, and
-the top moved as follows (sign-off figures at SS unless named):
-
-| figure | `kratie_ccu`, run 35 | `kratie_ccu`, run 36 |
+| figure | `kratie_ccu`, run 36 | `kratie_ccu`, run 37 |
 |---|---|---|
-| cells after synthesis, placed | 17,303, 25,848 | 17,277, 26,820 |
-| setup | +79.3 ps | +102.7 ps |
-| hold at SS / TT / FF | +2.2 / +4.7 / +2.1 ps | +5.8 / +7.4 / +2.0 ps |
-| worst port register from the mean | 27.4 ps | 26.8 ps |
-| `clk` insertion at the flops (`make clock-figures`) | 555.9 to 634.2 ps, spread 78.2 ps | 554.5 to 674.4 ps, spread 119.9 ps |
-| hold buffers | 857, 3.3% | 1,585, 5.9% |
-| IR drop, VDD / VSS | 0.870% / 0.825% | 0.866% / 0.957% |
-| power | 170.1 mW | 170.6 mW |
+| cells after synthesis, placed | 17,277, 26,820 | 17,307, 26,562 |
+| setup | +102.7 ps | +87.9 ps |
+| hold at SS / TT / FF | +5.8 / +7.4 / +2.0 ps | +5.0 / +4.5 / +2.2 ps |
+| worst port register from the mean | 26.8 ps | 34.6 ps (`u_axi.fill_data_reg[129]`) |
+| `clk` insertion at the flops (`make clock-figures`) | 554.5 to 674.4 ps, spread 119.9 ps | 566.2 to 673.4 ps, spread 107.1 ps |
+| hold buffers | 1,585, 5.9% | 1,441, 5.4% |
+| IR drop, VDD / VSS | 0.866% / 0.957% | 0.883% / 0.842% |
+| power | 170.6 mW | 170.6 mW |
 
-The spread and the hold buffers are worse. Release 1.2's target of at most
-80 ps of spread is missed on run 36, and the hold buffers stay within its
-10% of the top's cells. The cause was not traced (open items).
+Release 1.2's targets of at most 80 ps of spread and of port registers
+within 30 ps of the mean are missed on run 37 (open items); the hold
+buffers stay within its 10% of the top's cells.
 
 ## Release 1.2
 
 Release 1.2 takes any overlap of a core reset and an APB reset as a
-power-on (design review V1); run 36 mends that but is not a release.
+power-on (design review V1), and its RTL withdraws a pending AR in an
+overlap and can leave a core reset with an AR pending (V2, W1). Run 36
+mended V1 and was not a release; run 37 mends all three.
 Release 1.2 is the build of run 35 (`runs/release-1.2.rst`), one `make
 signoff SIGNOFF_FLAGS=--record` at commit bb0f1ff in run 34's build
 folder: the tile's stages up to its finish were unchanged, and the flow ran
@@ -145,8 +138,8 @@ other items below.
 
 ## Targets and measured results
 
-Every figure is from run 36 of `runs/runs.rst`: `make signoff
-SIGNOFF_FLAGS=--record` at commit 4c2cccc (the top bench at 1760683), which
+Every figure is from run 37 of `runs/runs.rst`: `make signoff
+SIGNOFF_FLAGS=--record` at commit 1681a48 (the top bench at 88d9555), which
 ran `signoff run` on each level (both SIGNOFF PASS) and then `make
 own-checks` on the same build, except where a row names another source. The
 tile's RTL, bench, netlist and outline are release 1.1's, and its figures
@@ -156,27 +149,27 @@ are run 35's again.
 |---|---|---|---|
 | core clock, tile | 1.25 ns at SS 0.63 V 100 C | setup +25.3 ps; passes in func and shift | tile sign-off `slack` |
 | hold, tile (SS, FF) | met | +12.2 / +5.0 ps | tile sign-off `slack` |
-| core clock, top | 1.25 ns | setup +102.7 ps at SS | top sign-off `slack` |
-| hold, top (SS, FF) | met | +5.8 / +2.0 ps (TT +7.4 ps) | top sign-off `slack` |
-| flat timing, both levels | met at SS, TT and FF, with the cells' slew and capacitance limits | setup +30.1 ps at SS (+212.2 ps across tiles); hold +16.3, +7.5 and +2.0 ps at SS, TT and FF (across tiles +19.4, +14.7 and +3.9 ps); 0 slew and 0 capacitance misses at each corner | `make flat-timing` |
+| core clock, top | 1.25 ns | setup +87.9 ps at SS | top sign-off `slack` |
+| hold, top (SS, FF) | met | +5.0 / +2.2 ps (TT +4.5 ps) | top sign-off `slack` |
+| flat timing, both levels | met at SS, TT and FF, with the cells' slew and capacitance limits | setup +30.1 ps at SS (+188.4 ps across tiles); hold +9.6, +6.5 and +2.2 ps at SS, TT and FF (across tiles +10.0, +6.9 and +3.2 ps); 0 slew and 0 capacitance misses at each corner | `make flat-timing` (SS run again alone, see the current build) |
 | node tests per 1,000 cycles | at least 1,000 | 1,000 | top bench `workload` |
 | Hi-Z round trip | at most 7 cycles | 6 | top bench `workload` |
-| same-cycle bypass hits | at least 1 | 4,635 (top), 1,346 (tile bench) | benches |
+| same-cycle bypass hits | at least 1 | 4,655 (top), 1,346 (tile bench) | benches |
 | lost slots, full trees (R1) | none | four trees: 0 at 24, 32 and 40 entries; streams of twelve trees (roots 0, 600 and 790 slots apart), over the slots in which an arrived root waits to be dealt: 0 at 24 and 40 entries, at 32 entries 5 of 4,360 (790 apart) and 5 (all at once), so missed (open item `tile_entries`); RTL at commit 26008e8, unchanged in release 1.1 | tile bench, `make tile-entries` |
 | tile size | about 26,000 cells (plan), 52,000 locked | 57,105 after synthesis, 53,057 without buffers and ties | tile sign-off `size` |
 | utilization | tile 52%, top 52% | tile 52.0% of the placed netlist at the floorplan, 54.1% routed after clock tree and hold repair; top 52.1% placed, 52.4% routed | `make check-floorplan`, `make vt-mix` |
 | tile aspect ratio | at most 1.5 | 1.10 (125.176 x 137.110 um) | tile sign-off `placement` |
 | outline | tile 17,100 to 17,200 um2, top 293,000 to 293,800 um2 | 17,163 and 293,395 um2 (top 535.032 x 548.370 um), the frozen outline | sign-off `goals` |
 | channels between tiles | at most 12 um | 10.04 um | `make vt-mix` |
-| SLVT share | at most 32% | tile 0.34%, top 1.16% | `make vt-mix` |
+| SLVT share | at most 32% | tile 0.34%, top 1.18% | `make vt-mix` |
 | routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, 0 markers | sign-off `routing` |
-| slew, capacitance | Liberty limits, and the views' pin limits | tile: worst slew 301.3 ps against 320; top: worst slew 285.5 ps at SS (`u_cfg.cfg_addr_reg[77]/D`), worst tile output load 29.99 fF at SS and 30.21 fF at FF against the views' 32 fF | sign-off `electrical` |
-| port registers | budgets counted from the mean (plan: within 30 ps) | tile 17.4 ps; top 26.8 ps before the mean at SS (`u_axi.fill_data_reg[150]`), 22.8 ps at TT and 21.5 ps at FF, against sign-off's 62.5 ps | sign-off `clocks` |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.164% (VDD), 0.185% (VSS); top 0.866% (VDD), 0.957% (VSS); sum over both levels 1.141% (VSS) | sign-off `ir`, `make ir-sum` |
+| slew, capacitance | Liberty limits, and the views' pin limits | tile: worst slew 301.3 ps against 320; top: worst slew 298.8 ps at SS (`u_node_xbar.response_data_reg[51]/D`), worst tile output load 29.98 fF at SS and 30.12 fF at FF against the views' 32 fF | sign-off `electrical` |
+| port registers | budgets counted from the mean (plan: within 30 ps) | tile 17.4 ps; top 34.6 ps before the mean at SS (`u_axi.fill_data_reg[129]`), so over the plan's 30 ps (open items), 24.9 ps at TT and 24.6 ps at FF, against sign-off's 62.5 ps | sign-off `clocks` |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.164% (VDD), 0.185% (VSS); top 0.883% (VDD), 0.842% (VSS); sum over both levels 1.047% (VDD) | sign-off `ir`, `make ir-sum` |
 | power | none set | tile 12.33 mW; top 170.6 mW with tiles (release 1.1: 12.6 and 174.9 mW) | sign-off `power` |
 | DRC, LVS | clean | both levels clean (DRC on sampled windows, tile 37 of 182, top 594 of 2,970; LVS by connectivity, as ASAP7 has no deck) | sign-off `drc`, `lvs` |
 | mutants | 85% (all), 70% (control) | tile 90% / 95%; top 86.7% / 80% | sign-off `mutants` |
-| scan chains | within one clock, at most 2,000 flops | 36 chains, 68,647 flops, longest 1,975, each shifts through | `make scan-shift` |
+| scan chains | within one clock, at most 2,000 flops | 36 chains, 68,632 flops, longest 1,975, each shifts through | `make scan-shift` |
 | register file | cell count and placed box in each tile | 7,293 cells with the read, bypass and write logic; box 53.51 x 66.42 um, placed in all eight tiles (`runs/ccu_tile_regfile.png` is run 26's) | `make regfile-report` |
 | coverage | 90% lines and branches | tile 100% / 98.9%; top 100% / 99.5% | sign-off `coverage` |
 
@@ -187,26 +180,27 @@ extracted wires and sign-off's functional constraints, and takes the hold
 buffers of each stage from that stage's database. Insertion runs from the
 level's `clk` port to its flops' clock pins; the tile is timed alone, with
 the `BUFx2` driving cell that its constraints give every input. Run 26 is
-release 1.1, run 35 release 1.2 (`runs/release-1.2.rst`) and run 36 the
-current build (`runs/reset-overlap.rst`).
+release 1.1, run 35 release 1.2 (`runs/release-1.2.rst`) and run 37 the
+current build (`runs/fabric-reset.rst`; run 36's figures are in
+`runs/reset-overlap.rst`).
 
-| figure, SS | `ccu_tile`, run 26 | `ccu_tile`, runs 32 to 36 | `kratie_ccu`, run 26 | `kratie_ccu`, run 35 | `kratie_ccu`, run 36 |
+| figure, SS | `ccu_tile`, run 26 | `ccu_tile`, runs 32 to 37 | `kratie_ccu`, run 26 | `kratie_ccu`, run 35 | `kratie_ccu`, run 37 |
 |---|---|---|---|---|---|
-| `clk` insertion at the flops | 267.4 to 307.3 ps, mean 287.4 ps | 252.6 to 309.9 ps, mean 286.6 ps | 638.2 to 843.2 ps, mean 694.0 ps | 555.9 to 634.2 ps, mean 602.3 ps | 554.5 to 674.4 ps, mean 618.7 ps |
-| spread, max minus min | 39.8 ps | 57.2 ps | 205.0 ps | 78.2 ps | 119.9 ps |
-| buffers on the clock nets | 1,332 | 1,330 | 2,581, of them 1,666 balance pads | 1,718, of them 857 balance pads and 15 from the routed clock ECO | 1,907, of them 992 balance pads and 28 from the routed clock ECO |
-| hold buffers, clock stage | 6,123 | 351 | 15,148 | 760 | 848 |
+| `clk` insertion at the flops | 267.4 to 307.3 ps, mean 287.4 ps | 252.6 to 309.9 ps, mean 286.6 ps | 638.2 to 843.2 ps, mean 694.0 ps | 555.9 to 634.2 ps, mean 602.3 ps | 566.2 to 673.4 ps, mean 611.1 ps |
+| spread, max minus min | 39.8 ps | 57.2 ps | 205.0 ps | 78.2 ps | 107.1 ps |
+| buffers on the clock nets | 1,332 | 1,330 | 2,581, of them 1,666 balance pads | 1,718, of them 857 balance pads and 15 from the routed clock ECO | 1,903, of them 958 balance pads and 37 from the routed clock ECO |
+| hold buffers, clock stage | 6,123 | 351 | 15,148 | 760 | 967 |
 | hold buffers, global route | 118 | 12 | not repaired there | not repaired there | not repaired there |
-| hold buffers, routed ECO | 2 | 44 | 1,981 | 68 | 639 |
-| hold buffers, route clean-up | 0 | 0 | 101 | 6 | 3 |
-| hold buffers, route fix | no such stage | no such stage | 3 | 23, in two rounds (a third found nothing) | 95, in three rounds (86, 8 and 1) |
-| hold buffers in all | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 857, 3.3% of 25,848 cells | 1,585, 5.9% of 26,820 cells |
-| hold buffers ending only on scan inputs | 5,004 | 24 | 7,479 | 24 | 22 |
-| worst port register from the mean (sign-off, SS) | 16.2 ps | 17.4 ps | 47.2 ps | 27.4 ps | 26.8 ps |
+| hold buffers, routed ECO | 2 | 44 | 1,981 | 68 | 415 |
+| hold buffers, route clean-up | 0 | 0 | 101 | 6 | 17 |
+| hold buffers, route fix | no such stage | no such stage | 3 | 23, in two rounds (a third found nothing) | 42, in two rounds (36 and 6; a third found nothing) |
+| hold buffers in all | 6,243, 9.8% of 63,869 cells | 407, 0.7% of 58,033 cells | 17,233, 40.1% of 43,001 cells | 857, 3.3% of 25,848 cells | 1,441, 5.4% of 26,562 cells |
+| hold buffers ending only on scan inputs | 5,004 | 24 | 7,479 | 24 | 17 |
+| worst port register from the mean (sign-off, SS) | 16.2 ps | 17.4 ps | 47.2 ps | 27.4 ps | 34.6 ps |
 
-The run 35 and 36 columns are `make clock-figures` on each level's final
+The run 35 and 37 columns are `make clock-figures` on each level's final
 database with its own extraction; the tile's stages are those of run 32,
-whose figures runs 34 and 35 repeat. Cells are standard cells without fill, taps and
+whose figures runs 34 to 37 repeat. Cells are standard cells without fill, taps and
 decap. The flow of run 35 differs from release 1.1 in these ways,
 each followed with its figures in `runs/hold-buffers.rst` and
 `runs/release-1.2.rst`:
@@ -249,10 +243,10 @@ port registers sit within 17.4 ps of their mean.
 Every item is also in `signoff/pending` where it has a sign-off key.
 
 - The top's mutation check catches 26 of 30 mutants over all modules and
-  16 of 20 in the control draw, each at its bar (run 36). Run 26 caught 15
-  of 20, with a third survivor on the tiles' age stamps that run 36 does not
-  leave. The new reset control's one survivor (the withdrawal of a pending
-  AR held off) is caught by the `power_on` run since 1760683. Of the eight
+  16 of 20 in the control draw, each at its bar (run 37, the survivors of
+  run 36 less the removed reset timer's). Run 26 caught 15 of 20, with a
+  third survivor on the tiles' age stamps that runs 36 and 37 do not
+  leave. Of the eight
   survivors, five are equivalent or change only what the specification
   leaves free (a bit of a signed compare with zero, a pick value used only
   when nothing is picked, the survivor order, a flag that only an APB
@@ -306,18 +300,24 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   and gave the same 234 (run 34: 82), so about 30 minutes were spent for
   nothing. The route fix's first round, whose marker rounds also take the
   neighbouring cells' nets, ended with none. In run 36 the clean-up's
-  first route ended with no marker, so this depends on the layout and is
-  not mended.
+  first route ended with no marker. In run 37 it met two such pins
+  (`u_node_xbar.response_data_reg[729]/SI` and
+  `u_status.done_half_reg[6]/SI`), its route ended with 182 markers, and
+  its three rounds each routed the same 86 nets again and left the same
+  182, so the stage took 2 h 15 min against 27 minutes in run 36; the route
+  fix's first round again ended with none. This depends on the layout and
+  is not mended.
 - The views' early clock-to-output arcs are moved by the difference
   measured at the tile's 32 fF output load, and the top's loads are 1 to
   30 fF. On run 34's top this left the fast view within 1.0 ps of flat
   timing on the boundary's worst paths, optimistic, and the slow view 5.0
   ps pessimistic (`runs/release-1.2.rst`, run 35). The flat check, which
   reads the tiles' netlists, covers the first.
-- The top's views of run 35 give `clk` a `max_clock_tree_path` below its
-  `min_clock_tree_path` at SS and TT (329.0 against 449.5 ps at SS): the
-  latest sink is a tile flop, and `write_timing_model` gives for it the
-  arrival at the tile's clock pin without the tile's own insertion. The
+- The top's views do not give `clk`'s arrival at the flops:
+  `write_timing_model` takes a tile's clock pin for its flops, without the
+  tile's own insertion, and writes no OCV derate. Run 37's views give
+  463.6 to 610.6 ps at SS, and flat timing 566.2 to 673.4 ps (run 35's
+  views gave a maximum below the minimum, 329.0 against 449.5 ps). The
   integration notes give the flat figures to balance against instead; the
   views' arcs are not corrected.
 - The route fix's third round is the last, and nothing checks its own
@@ -326,7 +326,7 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   (run 26), since synthesis restructured the second edge unit's numerators
   (`[[retimed]]` in `signoff/ccu_tile.toml`).
 - Every hold margin of the top's routed stages up to the clean-up is zero
-  over the uncertainty; run 36's top sign-off kept +5.8 ps at SS and +2.0
+  over the uncertainty; run 37's top sign-off kept +5.0 ps at SS and +2.2
   ps at FF, the route fix's 2 ps bound.
 - Four rules fall to the chip's reset controllers and have no test in the
   unit (design review V3, V6 and W2). Overlapping core and APB resets other
@@ -334,20 +334,22 @@ Every item is also in `signoff/pending` where it has a sign-off key.
   released within 4 are a power-on. The launcher is in reset while both of
   the unit's resets are low. A power-on holds `axi_aresetn` low from the
   time `clk` starts, and `axi_aresetn` falls only while `rst_n` is low.
-- The top's `clk` spread is 119.9 ps in run 36, against release 1.2's
-  target of 80 ps (78.2 in run 35): the latest flop
-  (`u_hiz_xbar.response_data_reg[291]`) sits at 674.4 ps against 634.2 in
-  run 35, while the earliest is unchanged. At the route stage 1,749 flops
-  were more than 78 ps before the latest (680.9 ps), over the routed clock
-  ECO's 5% bound, so it padded none. The same ECO found port registers up
-  to 44.9 ps before the mean and gave 27 groups a delay buffer, and the hold
-  repair that followed took 639 buffers (68 in run 35), the worst at
-  `u_feeder.arrival_fields_reg[34]/D` (-36.4 ps before repair). Why the
-  late branch moved after a change of a few dozen flops in the reset
-  control was not traced; it is the next work on the top's tree.
-- The top bench's twelve runs take about 69 s together (about 65 s before
-  the overlapping-reset cases), over the 40 s that sign-off advises for its
-  gate-level and mutant repeats; sign-off still finishes, but slower.
+- The top's `clk` spread is 107.1 ps in run 37 (119.9 in run 36), against
+  release 1.2's target of 80 ps (78.2 in run 35), and its worst port
+  register sits 34.6 ps before the mean at SS, against the plan's 30 ps
+  (26.8 in run 36; sign-off allows 62.5). The latest flop is
+  `u_feeder.entry_fields_reg[322]` at 673.4 ps, against 634.2 ps for run
+  35's latest, while the earliest moved little. At the route stage 1,413
+  flops were more than 78 ps before the latest (672.9 ps), over the routed
+  clock ECO's 5% bound, so it padded none. The same ECO found the R-channel
+  beat register's groups up to 87.0 ps before the mean and gave 28 of them
+  a delay buffer, and the hold repair that followed took 415 buffers (68 in
+  run 35). The late branch that appeared in run 36, after a change of a few
+  dozen flops in the reset control, was not traced in either run, and it
+  is the next work on the top's tree.
+- The top bench's twelve runs took 59 s together in run 37's sign-off (69
+  s in run 36's), over the 40 s that sign-off advises for its gate-level
+  and mutant repeats; sign-off still finishes, but slower.
 - The SRAM models are typical only, so every figure that rests on them
   (SRAM paths, macro power, IR drop) is an estimate; the IR analysis feeds
   each supply over all its M9 straps, not from point bumps.
