@@ -5,15 +5,15 @@ Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 535.032 x
 548.370 um, that contains eight copies of the hardened tile ``ccu_tile`` and
 ten SRAMs. The chip places one macro per graphics cluster. Every port is
 registered inside the macro, and the macro has one supply pair. Figures for
-both levels come from run 35, the build of release 1.2, as numbered in the
-run table, except where a section names run 26, the build of release 1.1,
-whose floorplan, pins and grid release 1.2 keeps. Where a figure is read
-from a view, the view is the one written by that run.
+both levels come from run 37, the current build, as numbered in the run
+table, except where a section names run 26, the build of release 1.1,
+whose floorplan and grid run 37 keeps. Where a figure is read from a
+view, the view is the one written by that run.
 
 Pins
 ----
 
-The table is read from the abstract of run 26 (``kratie_ccu.lef``). Pin
+The table is read from the abstract of run 37 (``kratie_ccu.lef``). Pin
 shapes are 0.4 um deep at the outline and as wide as their layer's minimum
 width (0.018 um on M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), each on
 a track of its layer. Within one group the pins are dealt to the layers in
@@ -26,12 +26,13 @@ interface          edge   position along the edge (um)   layers       pins  pitc
 ``lch_``           north  x 262.59 to 272.42             M3, M5, M7   130   0.229 um
 ``gfe_``           south  x 262.59 to 268.68             M3, M5, M7   130   0.142 um
 ``dpu_``           south  x 268.86 to 272.41             M3, M5, M7   76    0.142 um
-``axi_``           west   y 139.69 to 408.66             M4, M6       324   1.666 um
+``axi_``           west   y 139.69 to 408.68             M4, M6       325   1.660 um
 ``apb_``           east   y 140.89 to 400.96             M4, M6       81    6.502 um
 clocks             south  ``clk`` at x 268.72            M5           1     between ``gfe_`` and ``dpu_``
 \                  east   ``pclk`` at y 404.24           M6           1     north of the ``apb_`` pins
 resets             south  ``rst_n`` at x 268.75          M7           1     between ``gfe_`` and ``dpu_``
 \                  east   ``presetn`` at y 407.48        M4           1     north of the ``apb_`` pins
+\                  west   ``axi_aresetn`` at y 174.54    M4           1     among the ``axi_`` pins
 scan               south  x 127.48 to 137.20             M3, M5, M7   32    0.94 um
 \                  south  x 397.74 to 407.53             M3, M5, M7   40    0.76 um
 \                  south  ``scan_en`` at x 268.82        M3           1     between ``gfe_`` and ``dpu_``
@@ -115,12 +116,12 @@ count from.
 corner    ``clk`` tree path,     ``clk`` register ``pclk`` tree path,    ``pclk`` register
           min to max (ps)        mean (ps)        min to max (ps)        mean (ps)
 ========= ====================== ================ ====================== ================
-SS        449.5 to 329.0         560.2            88.3 to 187.3          157.7
-TT        349.1 to 265.1         435.7            71.1 to 145.9          118.6
-FF        293.9 to 386.4         366.0            61.2 to 122.6          97.5
+SS        463.6 to 610.6         568.6            94.6 to 184.1          158.6 
+TT        360.6 to 474.1         440.6            75.8 to 142.5          119.7 
+FF        302.3 to 399.1         368.7            65.3 to 119.2          98.3  
 ========= ====================== ================ ====================== ================
 
-All figures are from run 35, the release build (views ``kratie_ccu_slow``,
+All figures are from run 37 (views ``kratie_ccu_slow``,
 ``_typical`` and ``_fast``, read by ``scripts/view_figures.py``, and
 sign-off's ``clocks`` check). The chip's clock tree must
 bring ``clk`` to the macro's pin earlier than to the chip flops that talk to
@@ -128,14 +129,14 @@ the macro, by the registers' mean, as our top does for its tiles. The
 same holds for ``pclk``. If the pin were balanced as an ordinary flop pin,
 every port would lose that insertion from its budget.
 
-At SS and TT the views' ``max_clock_tree_path`` of ``clk`` is below its
-``min_clock_tree_path``. In run 35 the latest ``clk`` sink is a flop inside
-a tile, and ``write_timing_model`` gives for it the arrival at the tile's
-clock pin, without the tile's own insertion. The flat timing of run 35,
-which reads the tiles' netlists, puts ``clk`` at the flops (top and tiles)
-at 555.9 to 641.4 ps at SS and 437.2 to 497.4 ps at TT on the late
-analysis, and from 315.0 ps at FF on the early one. Those are the figures
-to balance against; the views' arcs are left as the tool writes them.
+The views' arcs do not match the arrivals at the flops.
+``write_timing_model`` gives a tile's flops the arrival at the tile's
+clock pin, without the tile's own insertion, and the arcs carry no OCV
+derate. The flat timing of run 37, which reads the tiles' netlists, puts
+``clk`` at the flops (top and tiles) at 566.2 to 673.4 ps at SS and 436.2 to
+519.2 ps at TT on the late analysis, and from 316.1 ps at FF on the early
+one. Those are the figures to balance against; the views' arcs are left as
+the tool writes them.
 
 Port timing
 -----------
@@ -170,29 +171,29 @@ A port register away from the mean takes its offset from the slack of its
 own port paths, which sign-off times with the register's real arrival. The
 flow aims at 30 ps, and sign-off's own check allows 5% of the period
 (62.5 ps for ``clk``, 500 ps for ``pclk``). The specification's section on
-clock trees derives what the budgets need. Run 35 measured the following.
+clock trees derives what the budgets need. Run 37 measured the following.
 
 ============ ======================================== ============== ========
-corner       worst port register (of 594 on ``clk``   from the mean  allowed
+corner       worst port register (of 598 on ``clk``   from the mean  allowed
              and 79 on ``pclk``)
 ============ ======================================== ============== ========
-``clk`` SS   ``u_axi.axi_araddr_reg[32]``             27.4 ps early  62.5 ps
-``clk`` TT   ``u_feeder.arrival_fields_reg[3]``       19.9 ps early  62.5 ps
-``clk`` FF   ``u_feeder.arrival_fields_reg[1]``       18.6 ps early  62.5 ps
-``pclk`` SS  ``u_apb_slave.write_data_reg[31]``       31.7 ps early  500 ps
+``clk`` SS   ``u_axi.fill_data_reg[129]``             34.6 ps early  62.5 ps
+``clk`` TT   ``u_axi.fill_data_reg[129]``             24.9 ps early  62.5 ps
+``clk`` FF   ``u_survivor.lch_data_reg[84]``          24.6 ps late   62.5 ps
+``pclk`` SS  ``u_apb_slave.write_data_reg[20]``       27.3 ps early  500 ps
 ============ ======================================== ============== ========
 
-Sign-off's check passes at every corner, and every port register of
-``clk`` sits within the flow's 30 ps. Sign-off's tightest port paths keep
-79.3 ps of setup at SS (``lch_credit`` into
-``u_survivor.credit_returned_reg``) and 2.2 ps of hold at SS (``gfe_data``
-into the feeder's arrival registers); at FF no path keeps less than 2.1 ps
-of hold.
+Sign-off's check passes at every corner. At TT and FF every port register
+of ``clk`` sits within the flow's 30 ps, and at SS the R-channel beat
+register's earliest flops sit 34.6 ps early. Sign-off's worst setup path,
+87.9 ps at SS, is a port path (``lch_credit`` into
+``u_survivor.credit_returned_reg``). Its worst hold, +5.0 ps at SS and
++2.2 ps at FF, runs from a tile output into the status registers.
 
 The views' port arcs contain the insertion, because they are measured from
 the clock pin. For example, the latest launcher output leaves 785 ps after
 the edge at ``clk`` at SS, of which roughly 0.56 ns is insertion. The table
-gives the worst arc of each interface at a 10 fF load (run 35), the
+gives the worst arc of each interface at a 10 fF load (run 37), the
 earliest from the views' early arcs. A negative
 setup means that the data may arrive that long after the edge at the pin.
 
@@ -200,11 +201,11 @@ setup means that the data may arrive that long after the edge at the pin.
 ports       setup, SS   clock to output, SS,   hold, FF      clock to output, FF,
                         latest                               earliest
 =========== =========== ====================== ============= ======================
-``lch_*``   -261 ps     785 ps                 300 ps        405 ps
-``gfe_*``   -222 ps     804 ps                 315 ps        475 ps
-``dpu_*``   -165 ps     974 ps                 277 ps        586 ps
-``axi_*``   -132 ps     934 ps                 315 ps        396 ps
-``apb_*``   113 ps      386 ps                 62 ps         165 ps
+``lch_*``   -278 ps     807 ps                 306 ps        409 ps
+``gfe_*``   -172 ps     842 ps                 317 ps        507 ps
+``dpu_*``   -109 ps     986 ps                 278 ps        597 ps
+``axi_*``   -146 ps     864 ps                 315 ps        410 ps
+``apb_*``   97 ps       356 ps                 62 ps         159 ps
 =========== =========== ====================== ============= ======================
 
 The scan ports are left out, because the views give them the flow's
@@ -243,9 +244,9 @@ straps on M9 that run north to south over the whole core (y 2.15 to
 6.16 + 25k um for ``VDD``. M8 straps of the same size run east to west
 under them, inside the macro and not as pins.
 
-Sign-off's IR analysis of run 35 fed each net over its 22 M9 straps, each
+Sign-off's IR analysis of run 37 fed each net over its 22 M9 straps, each
 held at the ideal supply along its whole length. The configuration gives no
-separate feed points. The tile's analysis (run 35) fed the tile the same way
+separate feed points. The tile's analysis (run 37) fed the tile the same way
 over its 25 M6 straps per net. We therefore ask the chip grid to land on
 every strap of both nets from the Pad layer, with taps at most 25 um apart
 along each strap, the straps' own pitch. Even then the top's drop will be
@@ -257,14 +258,14 @@ The limit is 3% per rail, shared between the levels, since their drops add.
 ============== ====== ================ ================ ===================
 level          share  ``VDD``          ``VSS``          run
 ============== ====== ================ ================ ===================
-``ccu_tile``   1%     0.164%           0.185%           run 35
-``kratie_ccu`` 2%     0.870% (6.09 mV) 0.825% (5.77 mV) run 35
-sum            3%     1.034%           1.010%           ``make ir-sum`` on
+``ccu_tile``   1%     0.164%           0.185%           run 37
+``kratie_ccu`` 2%     0.883% (6.18 mV) 0.842% (5.90 mV) run 37
+sum            3%     1.047%           1.027%           ``make ir-sum`` on
                                                         both
 ============== ====== ================ ================ ===================
 
-The drop is computed at TT (0.7 V) with the workload's power, 170.1 mW for
-the macro in run 35, and the SRAMs at the specification's 3 mW (256x64) and
+The drop is computed at TT (0.7 V) with the workload's power, 170.6 mW for
+the macro in run 37, and the SRAMs at the specification's 3 mW (256x64) and
 5 mW (256x128). The drop from the chip's supply to the straps adds to these
 figures.
 
@@ -286,10 +287,10 @@ Views
 ``make handoff`` collects the views of both levels in
 ``build/handoff/ccu_tile`` and ``build/handoff/kratie_ccu``, and the
 register-file report and the own checks' results in ``build/handoff``. It
-stops on a file that is missing or empty. The views of release 1.2 were
-written by ``make handoff`` on the build of run 35, after its ``make
-signoff``, and every file in the table below came from that build (those
-of release 1.1 from run 26's).
+stops on a file that is missing or empty. The views of run 37 were
+written by ``make handoff`` on its build, after its ``make signoff``, and
+every file in the table below came from that build (those of release 1.2
+from run 35's and of release 1.1 from run 26's).
 
 .. list-table::
    :header-rows: 1
