@@ -5,9 +5,9 @@ Kratie-CCU is delivered as one hard macro, ``kratie_ccu``, 535.032 x
 548.370 um, that contains eight copies of the hardened tile ``ccu_tile`` and
 ten SRAMs. The chip places one macro per graphics cluster. Every port is
 registered inside the macro, and the macro has one supply pair. Figures for
-both levels come from run 37, the current build, as numbered in the run
-table, except where a section names run 26, the build of release 1.1,
-whose floorplan and grid run 37 keeps. Where a figure is read from a
+both levels come from run 37, the build of release 1.3, as numbered in
+the run table, except where a section names run 26, the build of release
+1.1, whose floorplan and grid release 1.3 keeps. Where a figure is read from a
 view, the view is the one written by that run.
 
 Pins
@@ -287,8 +287,8 @@ Views
 ``make handoff`` collects the views of both levels in
 ``build/handoff/ccu_tile`` and ``build/handoff/kratie_ccu``, and the
 register-file report and the own checks' results in ``build/handoff``. It
-stops on a file that is missing or empty. The views of run 37 were
-written by ``make handoff`` on its build, after its ``make signoff``, and
+stops on a file that is missing or empty. The views of release 1.3 were
+written by ``make handoff`` on the build of run 37, after its ``make signoff``, and
 every file in the table below came from that build (those of release 1.2
 from run 35's and of release 1.1 from run 26's).
 

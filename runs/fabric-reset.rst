@@ -162,6 +162,13 @@ IR drop VDD / VSS                            0.866 / 0.957%   0.883 / 0.842%
 power                                        170.6 mW         170.6 mW
 ============================================ ================ ================
 
+The top's ``signoff run --release`` (10:37 to 11:44, beside the own
+checks) and ``make handoff`` (11:21 to 11:27) then passed, which makes run
+37 release 1.3::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kratie_ccu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not done or not traced
 ----------------------
 

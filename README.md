@@ -9,16 +9,16 @@ once and placed eight times, and the top `kratie_ccu` with ten SRAMs.
 
 ![kratie_ccu after routing](runs/kratie_ccu_final.png)
 
-The picture is the routed top of run 37 (M4 to M7 and the
+The picture is the routed top of run 37, release 1.3 (M4 to M7 and the
 outlines, made with `flow/lib/image.py` from its final DEF): the eight tiles under their M7
 straps, the spine with the staging SRAMs on the west and the Hi-Z SRAMs on
 the east, and the launcher and front-end buses in the centre channels.
 `runs/ccu_tile_final.png` shows the routed tile (M5 and M6) of run 32,
 which runs 34 to 37 repeat.
 
-## Current build (run 37)
+## Release 1.3 (run 37)
 
-Run 37 (`runs/fabric-reset.rst`) is the build of the top with its own
+Release 1.3 is the build of run 37 (`runs/fabric-reset.rst`), the top with its own
 AXI reset, `axi_aresetn`: only the fabric's reset now clears a pending AR
 and the count of bursts outstanding, and a core reset waits for a pending
 AR as well as for every burst taken (design review V2 and W1). `make
@@ -32,8 +32,15 @@ own-checks` then ran on the same build beside the top's `signoff run
 `make signoff` ended with an error. Every other own check passed in that
 run, and flat timing at SS, run again alone with the Makefile's command,
 passed. `signoff run --release` gave SIGNOFF PASS on the tile (28 checks,
-at f0c5a2a with the same tile inputs). No ECO script or patch of an
-earlier layout is left in the tree.
+at f0c5a2a with the same tile inputs) and on the top (30 checks, started at
+ccc9198 with run 37's recorded figures, which a6e66bc committed, and run
+beside the own checks), and `make handoff` on the same build wrote
+every view of both levels, the scan views included. So make signoff did
+not pass as one run, and release 1.3 rests on its two sign-offs, its own
+checks and the one corner run again. Commits after 1681a48 change only the
+benches, the four-state check's stimulus, documents, run records and the
+layout picture, so a clean `make signoff` at any of them rebuilds it. No
+ECO script or patch of an earlier layout is left in the tree.
 
 Against run 36, the top's RTL changed only in its reset control and AXI
 master, and the top moved as follows (sign-off figures at SS unless named):
